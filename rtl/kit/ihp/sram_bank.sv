@@ -1,0 +1,110 @@
+// 256x32 bank, RM_IHPSG13_2P_256x32_c2_bm_bist
+module sram_bank (
+  input  logic        clk,
+  input  logic        test_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  logic        write_select;
+  logic [7:0]  write_address_pin;
+  logic [31:0] write_data_pin;
+  logic        read_select;
+  logic [7:0]  read_address_pin;
+  logic [1:0]  read_pending;
+  logic        write_clock;
+  logic        read_clock;
+  logic        data_clock;
+  logic [31:0] macro_read_data;
+  logic [31:0] macro_port_a_data;
+
+  // Pin registers beside the macro
+  always_ff @(posedge clk) begin
+    write_select <= write_enable;
+    read_select <= read_enable;
+    read_pending <= {read_pending[0], read_enable};
+  end
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(test_enable),
+    .gated_clk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_address_pin <= write_address;
+    write_data_pin <= write_data;
+  end
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(test_enable),
+    .gated_clk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_address_pin <= read_address;
+  end
+
+  // Port A writes and port B reads; the delay inputs are tied high as the datasheet asks
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(write_select),
+    .A_WEN(write_select),
+    .A_REN(1'b0),
+    .A_ADDR(write_address_pin),
+    .A_DIN(write_data_pin),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_port_a_data),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0),
+    .B_CLK(clk),
+    .B_MEN(read_select),
+    .B_WEN(1'b0),
+    .B_REN(read_select),
+    .B_ADDR(read_address_pin),
+    .B_DIN(32'd0),
+    .B_DLY(1'b1),
+    .B_DOUT(macro_read_data),
+    .B_BM(32'd0),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(8'd0),
+    .B_BIST_DIN(32'd0),
+    .B_BIST_BM(32'd0)
+  );
+
+  clock_gate u_data_gate (
+    .clk(clk),
+    .enable(read_pending[1]),
+    .test_enable(test_enable),
+    .gated_clk(data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    read_data <= macro_read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_select && read_select) begin
+      assert (write_address_pin != read_address_pin);
+    end
+  end
+
+endmodule
