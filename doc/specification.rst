@@ -196,10 +196,12 @@ Window buffer
 ~~~~~~~~~~~~~
 
 Delayed words are written into a flip-flop window buffer of three hop slots,
-3 x 32 words of 4 x 8 bits (3,072 flip-flops at N = 64). The hop of delayed
-word i goes to slot ``hop mod 3`` in the order the hops arrive. A word that
-carries the first-of-hop flag starts the next slot; a hop that received fewer
-than 32 words is marked incomplete.
+3 x 32 words of 4 x 8 bits (3,072 flip-flops at N = 64). Hops take the slots
+in turn, in the order they arrive (not by hop number, because 2^16 hop numbers
+are not a multiple of three). A word that carries the first-of-hop flag starts
+the next slot. A hop that received fewer than 32 words is marked incomplete,
+and its missing words read as 128, so an unclean frame is still
+deterministic.
 
 Each slot records, with its hop: the hop number, the configuration generation
 its words were read at, whether it is complete, and whether it is *filled*.
@@ -224,12 +226,16 @@ is presented in cycle ``j + floor(j / 4)`` of that pair's 80 cycles.
 
 A frame can start in the cycle after the previous frame's last cycle, once it
 is ready. At that moment the scheduler counts the words already written into
-hop h+2. If that lag is more than 8 words, the frame is skipped: it is not
-started, SKIP_COUNT increments, and the scheduler waits for frame h+1. The
-bound keeps the oldest word of hop h in its slot until pair (2,3) has read it,
-with 40 cycles to spare (the writer reaches hop h+3 no sooner than 16 - lag
-words after the frame starts, and pair (2,3) has read word 0 of hop h 16 word
-times after the start). At exact 5:1 rates the lag never grows and no hop is
+hop h+2. If that lag is more than N/8 words (8 at N = 64), the frame is
+skipped: it is not started, SKIP_COUNT increments, and the scheduler waits
+for frame h+1. The bound keeps the oldest word of hop h in its slot until
+pair (2,3) has read it, with N/8 word times (40 cycles at N = 64) to spare.
+The writer reaches hop h+3 no sooner than N/2 - lag words after the frame
+starts, and pair (2,3) reads word 0 of hop h N/4 word times after the start.
+Words arrive once per word time (five cycles) within the specified clock
+rates. A digitizer clock far above 16 MHz could deliver words every other
+cycle and overwrite a running frame, so the block is specified only for
+clk_dig up to clk_core/5 plus 1%. At exact 5:1 rates the lag never grows and no hop is
 skipped. With clk_dig 50 ppm fast against clk_core/5 a hop is skipped about
 once in 15,000 frames.
 
@@ -302,7 +308,8 @@ the sum of ``|x|`` over those inputs times sqrt(2), and the window coefficients
 of inputs spaced N/4^p apart add to at most ``4^p/2`` times full scale. At
 N = 64 that gives 5,791 (of 8,191), 23,165 (of 32,767) and 92,660 (of
 131,071), and at most 23,166 after rounding to 16 bits. The reference model
-checks these bounds on every block it computes.
+checks these bounds on every block it computes, and gives the bounds for
+N = 32 (5,792, 23,165 and 46,330) as well.
 
 The twiddle index m runs from 0 to 45 at N = 64; the table is generated from
 the formula above. The complex multiplications are pipelined (three register
@@ -367,8 +374,8 @@ bin. For bin k the rotation index and coefficients are
    Y.im = (X.re*s + X.im*c + 8192) >> 14
 
 so Y is X turned by ``+2*pi*index/1024`` radians. The result fits 16 bits
-because |X| is at most 16,384 times sqrt(2) and the coefficients have a
-magnitude of at most 1. The sine table holds a quarter wave of 257 entries and
+because |X| is at most 16,380 for a real telescope input and the coefficients
+have a magnitude of at most 1. The sine table holds a quarter wave of 257 entries and
 the rest follows by symmetry. One complex multiplier serves the four
 telescopes in four of the five cycles of a bin set. A frame always uses the
 slopes of its own configuration generation (see below).
@@ -447,7 +454,8 @@ Configuration generations
 The host writes delays, slopes and the integration length to shadow registers
 and commits them. The commit crosses to clk_core as one bundle and waits in
 the core's pending slot. It takes effect at the first popped sample that starts
-a hop and is at least two hops after the previous change of generation. From
+a hop and is at least two hops after the previous change of generation
+(after a core reset the first change may come at any hop start). From
 that sample on, the lines read at the new delays and the 2-bit generation
 counter advances. The new slopes are written into entry ``generation`` of a
 four-entry slope table, and the new integration length is used from the next
@@ -487,13 +495,16 @@ the one the host reads, DONE_COUNT increments, INT_FIRST_HOP takes the hop
 number of the integration's first frame, and a done event is sent to clk_fab,
 where it sets IRQ_STATUS.DONE. If DONE was still set, OVERRUN is set too.
 
-An integration in progress is aborted, with ABORTED set, when ENABLE falls,
+ENABLE falling while an integration is armed but has not started disarms it
+without setting ABORTED. An integration in progress is aborted, with ABORTED
+set, when ENABLE falls,
 when the core sees the digitizer side in reset, or on a FIFO overflow. The two
 last also restart the fill count, so the next integration starts only once
 every line has been rewritten and the window buffers hold filled hops. An
 integration whose last frame was already started when the abort came is not
 aborted and completes normally. The aborted integration's products stay in
 the half that the host does not read, and the next integration overwrites it.
+After an abort the block waits for a new tick, as after ENABLE is set.
 
 Frame tag
 ~~~~~~~~~
