@@ -118,15 +118,18 @@ Only word transfers (ahb_hsize = 2, address bits 1:0 = 0) are supported.
      - OKAY with no wait state
    * - read of a core register (0x040 to 0x07C) or of the result window
      - wait states while the request crosses to clk_core and back, then OKAY
-       with the data (typically 10 to 14 clk_fab cycles)
+       with the data (6 to 9 wait states for a core register, a few more for
+       a result word, which waits for a free read slot of its bank)
    * - write of DELAY, SLOPE, INT_LENGTH or COMMIT while a commit is pending
      - wait states until the commit has been taken by the core, then as usual
    * - any size other than a word, or an unaligned address
      - two-cycle ERROR, no effect
    * - write to the result window or to a core register
      - two-cycle ERROR, no effect
-   * - access to an undefined address below 0x800
-     - OKAY, reads 0, writes ignored
+   * - access to an undefined address below 0x800, including the unused
+       words between 0x040 and 0x07C
+     - OKAY with no wait state (also while the core is in reset), reads 0,
+       writes ignored
    * - access that needs the core (core register read, result read, COMMIT
        write) while the core is in reset, or when the core enters reset during
        the wait states
@@ -282,6 +285,9 @@ When requests meet
        old or the new completed half, whichever is in force in that cycle;
        software reads DONE_COUNT before and after a block of reads to know
        which
+   * - a done event in the same clk_fab cycle as a write of 1 to
+       IRQ_STATUS.DONE
+     - the clear takes effect first, so DONE is set again and OVERRUN is not
    * - readout slower than an integration
      - the next completion replaces the completed half, sets OVERRUN if DONE
        was still set, and the half being read is reused by the integration

@@ -50,8 +50,11 @@ asserted asynchronously and released through a reset synchronizer in their own
 domain. ahb_hresetn is released by the fabric synchronously to clk_fab, so the
 AHB slave and the register file use it directly, and its release is timed like
 any other AHB input. Every domain that must know about another domain's reset
-sees it through a reset synchronizer of its own (asserted at once, released two
-of its own clock edges after the other reset is released).
+sees it through a reset synchronizer of its own followed by a two-stage
+synchronizer, so the flag changes on its own clock and never in the middle of
+logic that is not being reset. The flag rises two to three of the observer's
+clock edges after the other reset is asserted, and falls four to five edges
+after it is released.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

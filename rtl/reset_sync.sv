@@ -1,0 +1,23 @@
+// Reset synchronizer: asserted at once, released on the second clock edge
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  // stage[0] is the first (metastable) flop
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Scan test takes the reset straight from its port
+  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+
+endmodule
