@@ -1,6 +1,7 @@
 // 256x32 bank, RM_IHPSG13_2P_256x32_c2_bm_bist
 module sram_bank (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_enable,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
@@ -23,10 +24,16 @@ module sram_bank (
   logic [31:0] macro_port_a_data;
 
   // Pin registers beside the macro
-  always_ff @(posedge clk) begin
-    write_select <= write_enable;
-    read_select <= read_enable;
-    read_pending <= {read_pending[0], read_enable};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_select <= 1'b0;
+      read_select <= 1'b0;
+      read_pending <= 2'b00;
+    end else begin
+      write_select <= write_enable;
+      read_select <= read_enable;
+      read_pending <= {read_pending[0], read_enable};
+    end
   end
 
   clock_gate u_write_gate (
@@ -102,7 +109,7 @@ module sram_bank (
   end
 
   always_ff @(posedge clk) begin
-    if (write_select && read_select) begin
+    if (rst_n && write_select && read_select) begin
       assert (write_address_pin != read_address_pin);
     end
   end

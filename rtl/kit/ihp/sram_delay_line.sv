@@ -1,6 +1,7 @@
 // 1024x8 delay-line memory on RM_IHPSG13_2P_512x16_c2_bm_bist, two samples a word
 module sram_delay_line (
   input  logic       clk,
+  input  logic       rst_n,
   input  logic       test_enable,
   input  logic       write_enable,
   input  logic [9:0] write_address,
@@ -27,10 +28,16 @@ module sram_delay_line (
   logic [15:0] word_data;
 
   // Pin registers beside the macro
-  always_ff @(posedge clk) begin
-    write_select <= write_enable;
-    read_select <= read_enable;
-    read_pending <= {read_pending[0], read_enable};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_select <= 1'b0;
+      read_select <= 1'b0;
+      read_pending <= 2'b00;
+    end else begin
+      write_select <= write_enable;
+      read_select <= read_enable;
+      read_pending <= {read_pending[0], read_enable};
+    end
   end
 
   clock_gate u_write_gate (
@@ -118,7 +125,7 @@ module sram_delay_line (
 
   // Two samples share a word, so a write and a read of one word in one cycle is refused too
   always_ff @(posedge clk) begin
-    if (write_select && read_select) begin
+    if (rst_n && write_select && read_select) begin
       assert (write_address_pin[9:1] != read_address_pin[9:1]);
     end
   end

@@ -1,6 +1,7 @@
 // 1024x8 delay-line memory, sky130_sram_1kbyte_1rw1r_8x1024_8
 module sram_delay_line (
   input  logic       clk,
+  input  logic       rst_n,
   input  logic       test_enable,
   input  logic       write_enable,
   input  logic [9:0] write_address,
@@ -23,10 +24,16 @@ module sram_delay_line (
   logic [7:0] macro_port0_data;
 
   // Pin registers beside the macro
-  always_ff @(posedge clk) begin
-    write_select_n <= ~write_enable;
-    read_select_n <= ~read_enable;
-    read_pending <= {read_pending[0], read_enable};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_select_n <= 1'b1;
+      read_select_n <= 1'b1;
+      read_pending <= 2'b00;
+    end else begin
+      write_select_n <= ~write_enable;
+      read_select_n <= ~read_enable;
+      read_pending <= {read_pending[0], read_enable};
+    end
   end
 
   clock_gate u_write_gate (
@@ -80,7 +87,7 @@ module sram_delay_line (
 
   // Both kits' models disagree on a read and write of one address in one cycle
   always_ff @(posedge clk) begin
-    if (!write_select_n && !read_select_n) begin
+    if (rst_n && !write_select_n && !read_select_n) begin
       assert (write_address_pin != read_address_pin);
     end
   end
