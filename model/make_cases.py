@@ -189,14 +189,15 @@ def workload():
     slopes = [slope_for_quarters(q) for q in quarters]
     length = 9601
     script = Script()
-    start_of_run(script, delays, slopes, 64, readout=READ_ALL)
+    # 80 frames (160 us) leave room for a full readout at 12 wait states a word
+    start_of_run(script, delays, slopes, 80, readout=READ_ALL)
     script.enable(at(1, 16), True)
     script.tick(at(2, 16))
     # the last integration completes too late for a full readout
-    script.readout(at(250, 16), READ_SUBSET)
+    script.readout(at(270, 16), READ_SUBSET)
     script.end(length - 1)
     stream = sky_stream(11, length, delays, quarters)
-    return Run('workload', stream, script, expect={'first_hops': [32, 96, 160, 224]})
+    return Run('workload', stream, script, expect={'first_hops': [32, 112, 192]})
 
 
 def max_delay():
@@ -403,7 +404,7 @@ def reset_min():
     delays = (12, 345, 678, 901)
     quarters = (2, 3, 0, 1)
     slopes = [slope_for_quarters(q) for q in quarters]
-    length = 8801
+    length = 9601
     first_origin = at(152, 0)
     second_origin = at(213, 0)
     script = Script()
