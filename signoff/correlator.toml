@@ -30,3 +30,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement"
+
+# In shift the tester drives and samples every other port on the test clock, like the scan ports
+[[timing.port]]
+name = ["ahb_*", "irq_done", "dig_data", "dig_valid", "tick", "rst_core_n", "rst_dig_n"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]

@@ -1,0 +1,41 @@
+# Correlator placement: scan flip-flops, global placement, electrical repair, legalization
+source flow/common.tcl
+source flow/scan_flops.tcl
+source flow/correlator/setup.tcl
+load_stage $build_dir/2_2_pdn.odb func
+
+# Scan flip-flops before anything is timed
+replace_scan_flops $scan_enable_port
+global_connect
+
+# Global placement, by wire length first and by timing once the large nets are split
+# conb_1 beside some cells breaks npc.2, so tie cells keep a site free on each side.
+set_placement_padding -masters $tie_master -left 1 -right 1
+global_placement -density $place_density
+split_high_fanout_nets $fanout_threshold $fanout_buffer $fanout_bin
+global_connect
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Ports buffered, then slew, capacitance and fanout repaired
+buffer_ports -buffer_cell $port_buffer
+repair_design
+global_connect
+detailed_placement
+
+# Setup repair with ideal clocks; hold waits for the tree
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+global_connect
+detailed_placement
+optimize_mirroring
+require_legal_placement 3_place
+require_power_grid 3_place
+
+# Timing at the slow corner for setup and the fast one for hold
+estimate_parasitics -placement
+require_constrained 3_place func
+report_stage_timing 3_place
+report_design_area
+
+write_stage $build_dir/3_place.odb

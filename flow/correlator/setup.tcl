@@ -1,0 +1,79 @@
+# Correlator block settings, by stage
+
+set block_name correlator
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set threads $::env(FLOW_THREADS)
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_masters {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set macro_lefs {}
+set macro_libs {}
+foreach master $sram_masters {
+  lappend macro_lefs $sram_dir/lef/$master.lef
+  lappend macro_libs $build_dir/views/${master}_TT_1p8V_25C.lib
+}
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corners {slow fast}
+set corner_lib(slow) $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_lib(fast) $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rc(slow) [list $rc_rules_dir/rules.openrcx.sky130A.max.calibre 2]
+set corner_rc(fast) [list $rc_rules_dir/rules.openrcx.sky130A.min.calibre 1]
+set sdc_file constraints/correlator.sdc
+set dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+}
+set tie_master sky130_fd_sc_hd__conb_1
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set site unithd
+
+# Floorplan
+set target_utilization 0.46
+set aspect_ratio 1.5
+set growth_allowance 0.15
+set die_margin 10.0
+set keepout_fraction 0.25
+set keepout_layers {li1 met1 met2 met3}
+set macro_edge_channel 50.0
+set macro_channel 60.0
+# SRAM top edges sit this far above a multiple of the grid, which routed clean on sky130hd.
+set sram_top_grid 6.9
+set sram_top_offset 0.8
+set delay_line_pattern {u_delay_line(\d+)/}
+set corner_turn_pattern {u_corner_turn_bank(\d+)/}
+set accumulator_pattern {u_accumulator_bank(\d+)/}
+set signal_top_layer met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Pins by side, as patterns of port names
+set pins_west_low {dig_data* dig_valid* clk_dig rst_dig_n}
+set pins_west_middle {clk_core rst_core_n}
+set pins_north {ahb_* clk_fab irq_done tick}
+set pins_east {test_mode scan_en scan_in* scan_out*}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 27.2
+set met5_offset 13.6
+
+# Placement
+set place_density 0.5
+set port_buffer sky130_fd_sc_hd__buf_4
+set scan_enable_port scan_en
+set fanout_threshold 200
+set fanout_buffer sky130_fd_sc_hd__buf_4
+set fanout_bin 100.0

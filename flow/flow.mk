@@ -1,0 +1,84 @@
+# Correlator implementation flow, included from the top Makefile
+
+BLOCK ?= correlator
+BUILD_DIR ?= build/$(BLOCK)
+FLOW_THREADS ?= 8
+FFT_POINTS ?=
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SKY130_RTL_FILES ?= $(RTL_FILES) $(sort $(wildcard rtl/kit/sky130/*.sv))
+IHP_RTL_FILES ?= $(RTL_FILES) $(sort $(wildcard rtl/kit/ihp/*.sv))
+SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/views/$(master)_TT_1p8V_25C.lib)
+
+OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+FLOW_ENV := BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=$(FLOW_THREADS)
+# Yosys's ABC hangs with a long TMPDIR
+YOSYS := TMPDIR=/tmp yosys -c
+
+.PHONY: synth synth-ihp synth-fft32 floorplan place check-floorplan test-check-floorplan
+
+synth: $(BUILD_DIR)/1_synth.v
+synth-ihp: build/$(BLOCK)_ihp/1_synth.v
+synth-fft32: $(BUILD_DIR)/fft32/1_synth.v
+floorplan: $(BUILD_DIR)/2_2_pdn.odb
+place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/reports/3_place_shift_summary.rpt
+
+$(BUILD_DIR)/1_synth.v: synth/correlator.tcl $(SKY130_RTL_FILES)
+	mkdir -p $(BUILD_DIR)/logs
+	KIT=sky130 RTL_FILES="$(SKY130_RTL_FILES)" FFT_POINTS=$(FFT_POINTS) SYNTH_PERIOD_PS=12500 \
+	  SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(BUILD_DIR)/reports/synth \
+	  $(YOSYS) synth/correlator.tcl > $(BUILD_DIR)/logs/1_synth.log 2>&1
+
+$(BUILD_DIR)/fft32/1_synth.v: synth/correlator.tcl $(SKY130_RTL_FILES)
+	mkdir -p $(BUILD_DIR)/logs
+	KIT=sky130 RTL_FILES="$(SKY130_RTL_FILES)" FFT_POINTS=32 SYNTH_PERIOD_PS=12500 \
+	  SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(BUILD_DIR)/fft32/reports \
+	  $(YOSYS) synth/correlator.tcl > $(BUILD_DIR)/logs/1_synth_fft32.log 2>&1
+
+build/$(BLOCK)_ihp/1_synth.v: synth/correlator.tcl $(IHP_RTL_FILES)
+	mkdir -p build/$(BLOCK)_ihp/logs
+	KIT=ihp RTL_FILES="$(IHP_RTL_FILES)" FFT_POINTS=$(FFT_POINTS) SYNTH_PERIOD_PS=12500 \
+	  SYNTH_OUTPUT=$@ SYNTH_REPORTS=build/$(BLOCK)_ihp/reports/synth \
+	  $(YOSYS) synth/correlator.tcl > build/$(BLOCK)_ihp/logs/1_synth.log 2>&1
+
+# SRAM views without the 0.04 ns pin transition limit that no cell meets at ss
+$(BUILD_DIR)/views/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed -E '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@
+	! grep -q 'max_transition *: *0.04' $@
+
+$(BUILD_DIR)/2_1_floorplan.odb: flow/correlator/floorplan.tcl flow/correlator/setup.tcl flow/common.tcl \
+                                $(BUILD_DIR)/1_synth.v $(SRAM_VIEWS)
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/2_1_floorplan.log flow/correlator/floorplan.tcl
+
+$(BUILD_DIR)/2_2_pdn.odb: flow/correlator/pdn.tcl $(BUILD_DIR)/2_1_floorplan.odb
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/2_2_pdn.log flow/correlator/pdn.tcl
+
+$(BUILD_DIR)/3_place.odb: flow/correlator/place.tcl flow/scan_flops.tcl constraints/correlator.sdc $(BUILD_DIR)/2_2_pdn.odb
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/3_place.log flow/correlator/place.tcl
+
+# The shift mode's constraints against the placed database
+$(BUILD_DIR)/reports/3_place_shift_summary.rpt: flow/check_mode.tcl $(BUILD_DIR)/3_place.odb
+	$(FLOW_ENV) CHECK_STAGE=3_place CHECK_MODE=shift $(OPENROAD) -log $(BUILD_DIR)/logs/3_place_shift.log flow/check_mode.tcl
+
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	$(FLOW_ENV) FLOORPLAN_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a macro moved into the keep-out
+test-check-floorplan: $(BUILD_DIR)/3_place.odb
+	mkdir -p $(BUILD_DIR)/tests
+	FLOORPLAN_ODB=$< BAD_ODB=$(BUILD_DIR)/tests/macro_in_keepout.odb \
+	  $(OPENROAD) tests/floorplan/macro_in_keepout.tcl
+	if $(FLOW_ENV) FLOORPLAN_ODB=$(BUILD_DIR)/tests/macro_in_keepout.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/tests/macro_in_keepout.log; then \
+	  echo "check_floorplan passed a macro in the keep-out"; exit 1; fi
+	grep '^FAIL keepout' $(BUILD_DIR)/tests/macro_in_keepout.log
+	grep '^FAIL macro_spacing' $(BUILD_DIR)/tests/macro_in_keepout.log
+
+# Picture of the placed block
+$(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/layout_image.py
+	echo 'read_db $<; write_def $(BUILD_DIR)/3_place.def' > $(BUILD_DIR)/write_def.tcl
+	$(OPENROAD) $(BUILD_DIR)/write_def.tcl > /dev/null
+	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/3_place.def -rd image=$@ -rd width=800 \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(master).lef)"

@@ -1,0 +1,209 @@
+# Floorplan targets of the correlator, held against a placed database and the flow's settings.
+# Usage: FLOORPLAN_ODB=build/correlator/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+source flow/correlator/setup.tcl
+
+set failures 0
+proc result {item passed detail} {
+  global failures
+  if {!$passed} { incr failures }
+  puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc overlaps {box left bottom right top} {
+  return [expr {[um [$box xMax]] > $left && [um [$box xMin]] < $right \
+                && [um [$box yMax]] > $bottom && [um [$box yMin]] < $top}]
+}
+
+proc covers {box left bottom right top} {
+  return [expr {[um [$box xMin]] <= $left && [um [$box yMin]] <= $bottom \
+                && [um [$box xMax]] >= $right && [um [$box yMax]] >= $top}]
+}
+
+if {![info exists ::env(FLOORPLAN_ODB)] || ![file exists $::env(FLOORPLAN_ODB)]} {
+  puts "FAIL database              FLOORPLAN_ODB names no database"
+  exit 1
+}
+read_db $::env(FLOORPLAN_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+
+# Keep-out square, from the die
+set keepout_side [expr {$keepout_fraction * $die_height}]
+set keepout_left [expr {[um [$die xMax]] - $keepout_side}]
+set keepout_bottom [um [$die yMin]]
+set keepout_right [um [$die xMax]]
+set keepout_top [expr {$keepout_bottom + $keepout_side}]
+set keepout_in_core [expr {max(0.0, $core_right - max($core_left, $keepout_left)) \
+                           * max(0.0, min($core_top, $keepout_top) - $core_bottom)}]
+
+# Areas
+set macros {}
+set macro_area 0.0
+set cell_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set usable [expr {[um [$core dx]] * [um [$core dy]] - $keepout_in_core}]
+
+# Utilization
+set synthesized [odb::dbDoubleProperty_find $block floorplan_cell_area]
+set allowance [odb::dbDoubleProperty_find $block floorplan_growth_allowance]
+if {$synthesized eq "NULL" || $allowance eq "NULL"} {
+  result utilization 0 "the database carries no sizing record from the floorplan stage"
+} else {
+  set planned [expr {((1.0 + [$allowance getValue]) * [$synthesized getValue] + $tap_area + $macro_area) / $usable}]
+  set placed [expr {($cell_area + $tap_area + $macro_area) / $usable}]
+  result utilization [expr {abs($planned - $target_utilization) <= 0.02 && $target_utilization == 0.46}] \
+    [format "%.1f%% planned (synthesized cells %.0f um2 plus %.0f%%, taps %.0f, macros %.0f, over %.0f um2)" \
+      [expr {100 * $planned}] [$synthesized getValue] [expr {100 * [$allowance getValue]}] $tap_area $macro_area $usable]
+  result placed_utilization [expr {$placed <= $target_utilization + 0.02}] \
+    [format "%.1f%% placed before the clock tree" [expr {100 * $placed}]]
+}
+
+# Outline
+set ratio [expr {$die_width / $die_height}]
+result outline [expr {abs($ratio - 1.5) <= 0.01 && $aspect_ratio == 1.5}] \
+  [format "%.2f x %.2f um, ratio %.4f" $die_width $die_height $ratio]
+
+# Keep-out
+set blocked 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [covers [$blockage getBBox] $keepout_left $keepout_bottom $keepout_right $keepout_top]} {
+    set blocked 1
+  }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $keepout_left $keepout_bottom $keepout_right $keepout_top]} {
+    lappend intruders [$inst getName]
+  }
+}
+set rows 0
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] $keepout_left $keepout_bottom $keepout_right $keepout_top]} {
+    incr rows
+  }
+}
+set unblocked {}
+foreach layer_name {li1 met1 met2 met3} {
+  set found 0
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $layer_name
+        && [covers [$obstruction getBBox] $keepout_left $keepout_bottom $keepout_right $keepout_top]} {
+      set found 1
+    }
+  }
+  if {!$found} { lappend unblocked $layer_name }
+}
+result keepout [expr {$blocked && ![llength $intruders] && !$rows && ![llength $unblocked] && $keepout_fraction == 0.25}] \
+  [format "%.2f um square: placement blockage %s, %d cells %s, %d rows, routing unblocked on {%s}" \
+    $keepout_side [expr {$blocked ? "present" : "missing"}] [llength $intruders] [lrange $intruders 0 2] $rows [join $unblocked]]
+
+# Pin sides
+proc pin_side {bterm} {
+  global block
+  set box [$bterm getBBox]
+  set die [$block getDieArea]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  return inside
+}
+
+set interfaces [list \
+  digitizer $pins_west_low west 0 $die_height \
+  core $pins_west_middle west [expr {$die_height / 3.0}] [expr {2.0 * $die_height / 3.0}] \
+  host $pins_north north 0 $die_height \
+  test $pins_east east $keepout_top $die_height]
+foreach {interface patterns side low high} $interfaces {
+  set misplaced {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {!$matched} continue
+    incr count
+    set y [expr {([um [[$bterm getBBox] yMin]] + [um [[$bterm getBBox] yMax]]) / 2.0}]
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [pin_side $bterm] ne $side || $y < $low || $y > $high} {
+      lappend misplaced $name
+    }
+  }
+  result pins_$interface [expr {$count > 0 && ![llength $misplaced]}] \
+    "$count ports on the $side edge, [llength $misplaced] elsewhere [lrange $misplaced 0 3]"
+}
+
+# Macros
+set turned {}
+foreach inst $macros {
+  if {[$inst getOrient] ne "R0"} { lappend turned [$inst getName] }
+}
+result macro_orientation [expr {[llength $macros] == 10 && ![llength $turned]}] \
+  "[llength $macros] macros, [llength $turned] not R0 [lrange $turned 0 2]"
+
+set closest 1e9
+set closest_pair ""
+foreach first $macros {
+  set a [$first getBBox]
+  foreach gap [list [expr {[um [$a xMin]] - $core_left}] [expr {$core_right - [um [$a xMax]]}] \
+                 [expr {[um [$a yMin]] - $core_bottom}] [expr {$core_top - [um [$a yMax]]}]] {
+    if {$gap < $closest} { set closest $gap; set closest_pair "[$first getName] to the core edge" }
+  }
+  foreach second $macros {
+    if {$first eq $second} continue
+    set b [$second getBBox]
+    set gap [expr {max([um [$b xMin]] - [um [$a xMax]], [um [$a xMin]] - [um [$b xMax]], \
+                       [um [$b yMin]] - [um [$a yMax]], [um [$a yMin]] - [um [$b yMax]])}]
+    if {$gap < $closest} { set closest $gap; set closest_pair "[$first getName] to [$second getName]" }
+  }
+}
+result macro_spacing [expr {$closest >= 50.0 && $macro_channel >= 50.0 && $macro_edge_channel >= 50.0}] \
+  [format "closest %.2f um, %s" $closest $closest_pair]
+
+# Signal layers
+# Wires are judged after routing; here the database's routing limit and the pins are.
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer met4] getRoutingLevel]
+set max_level [$block getMaxRoutingLayer]
+set high {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend high [$bterm getName] }
+    }
+  }
+}
+result signal_layers [expr {$signal_top_layer eq "met4" && $max_level == $top_level && ![llength $high]}] \
+  "routing limit [expr {$max_level > 0 ? [[$tech findRoutingLayer $max_level] getName] : "unset"}] in the database, $signal_top_layer in the flow, [llength $high] pins above met4"
+
+if {$failures} {
+  puts "$failures floorplan targets missed"
+  exit 1
+}
+puts "All floorplan targets met"
