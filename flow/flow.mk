@@ -9,13 +9,15 @@ SKY130_RTL_FILES ?= $(RTL_FILES) $(sort $(wildcard rtl/kit/sky130/*.sv))
 IHP_RTL_FILES ?= $(RTL_FILES) $(sort $(wildcard rtl/kit/ihp/*.sv))
 SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/views/$(master)_TT_1p8V_25C.lib)
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/views/$(master).lef)
+SRAM_GATE_AREA := 0.06
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 FLOW_ENV := BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=$(FLOW_THREADS)
 # Yosys's ABC hangs with a long TMPDIR
 YOSYS := TMPDIR=/tmp yosys -c
 
-.PHONY: synth synth-ihp synth-fft32 floorplan place check-floorplan test-check-floorplan
+.PHONY: synth synth-ihp synth-fft32 floorplan place congestion check-floorplan test-check-floorplan
 
 synth: $(BUILD_DIR)/1_synth.v
 synth-ihp: build/$(BLOCK)_ihp/1_synth.v
@@ -47,8 +49,13 @@ $(BUILD_DIR)/views/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_m
 	sed -E '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@
 	! grep -q 'max_transition *: *0.04' $@
 
+# SRAM abstracts with a gate area on every input, so that antenna repair sees the macro pins
+$(BUILD_DIR)/views/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef flow/sram_antenna_lef.tcl
+	mkdir -p $(@D)
+	tclsh flow/sram_antenna_lef.tcl $< $@ $(SRAM_GATE_AREA)
+
 $(BUILD_DIR)/2_1_floorplan.odb: flow/correlator/floorplan.tcl flow/correlator/setup.tcl flow/common.tcl \
-                                $(BUILD_DIR)/1_synth.v $(SRAM_VIEWS)
+                                $(BUILD_DIR)/1_synth.v $(SRAM_VIEWS) $(SRAM_LEFS)
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/2_1_floorplan.log flow/correlator/floorplan.tcl
 
 $(BUILD_DIR)/2_2_pdn.odb: flow/correlator/pdn.tcl $(BUILD_DIR)/2_1_floorplan.odb
@@ -60,6 +67,13 @@ $(BUILD_DIR)/3_place.odb: flow/correlator/place.tcl flow/scan_flops.tcl constrai
 # The shift mode's constraints against the placed database
 $(BUILD_DIR)/reports/3_place_shift_summary.rpt: flow/check_mode.tcl $(BUILD_DIR)/3_place.odb
 	$(FLOW_ENV) CHECK_STAGE=3_place CHECK_MODE=shift $(OPENROAD) -log $(BUILD_DIR)/logs/3_place_shift.log flow/check_mode.tcl
+
+# Global route of the placed block for its overflow per layer; the routes are not kept
+congestion: $(BUILD_DIR)/logs/3_place_congestion.log
+
+$(BUILD_DIR)/logs/3_place_congestion.log: flow/correlator/congestion.tcl $(BUILD_DIR)/3_place.odb
+	$(FLOW_ENV) $(OPENROAD) -log $@.tmp flow/correlator/congestion.tcl
+	mv $@.tmp $@
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(FLOW_ENV) FLOORPLAN_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
@@ -76,9 +90,9 @@ test-check-floorplan: $(BUILD_DIR)/3_place.odb
 	grep '^FAIL macro_spacing' $(BUILD_DIR)/tests/macro_in_keepout.log
 
 # Picture of the placed block
-$(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/layout_image.py
+$(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/layout_image.py $(SRAM_LEFS)
 	echo 'read_db $<; write_def $(BUILD_DIR)/3_place.def' > $(BUILD_DIR)/write_def.tcl
 	$(OPENROAD) $(BUILD_DIR)/write_def.tcl > /dev/null
 	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/3_place.def -rd image=$@ -rd width=800 \
 	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	  $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(master).lef)"
+	  $(abspath $(SRAM_LEFS))"

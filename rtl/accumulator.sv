@@ -2,9 +2,10 @@
 // Each bin set becomes four commands, one per product cycle, that read the same
 // address {half, bin, word mod 4} in all four banks. The read data, registered at
 // the north edge by the bank wrapper, is carried south through one more register,
-// added to the product with 32-bit saturation (or replaced by it when the frame
-// clears) and written five cycles after the read. Host reads take the bank's read
-// port in any cycle without a command and return four cycles later.
+// added to the product, saturated to 32 bits in the cycle after the add (the sum
+// replaces the old word when the frame clears) and written six cycles after the
+// read. Host reads take the bank's read port in any cycle without a command and
+// return four cycles later.
 module accumulator
   import correlator_pkg::*;
 #(
@@ -19,7 +20,7 @@ module accumulator
   input  logic [$clog2(FFT_POINTS)-2:0] set_bin,
   input  frame_tag_t                    set_tag,
 
-  // Product words, fifteen cycles after the header
+  // Product words, sixteen cycles after the header
   input  logic                          product_valid,
   input  logic [1:0]                    product_index,
   input  logic [3:0][24:0]              product,
@@ -40,19 +41,19 @@ module accumulator
   localparam int BIN_BITS = $clog2(FFT_POINTS) - 1;
   localparam int ADDRESS_BITS = BIN_BITS + 3;
   localparam logic [BIN_BITS-1:0] LAST_BIN = BIN_BITS'(FFT_POINTS / 2 - 1);
-  localparam int WRITE_STAGE = 5;
+  localparam int WRITE_STAGE = 6;
 
 
   // Bin-set timing
-  logic [13:0] timing;
+  logic [14:0] timing;
 
   assign timing[0] = set_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      timing[13:1] <= '0;
+      timing[14:1] <= '0;
     end else begin
-      timing[13:1] <= timing[12:0];
+      timing[14:1] <= timing[13:0];
     end
   end
 
@@ -94,7 +95,7 @@ module accumulator
 
   assign {header_bin, header_half, header_clear} = header[2];
 
-  // Commands in cycles 11 to 14, four cycles ahead of their products
+  // Commands in cycles 12 to 15, four cycles ahead of their products
   logic                    command_next;
   logic [1:0]              command_next_word;
   logic                    command_valid;
@@ -103,8 +104,8 @@ module accumulator
   logic [ADDRESS_BITS-1:0] command_address;
   logic                    command_clock;
 
-  assign command_next = |timing[13:10];
-  assign command_next_word = {timing[13] | timing[12], timing[13] | timing[11]};
+  assign command_next = |timing[14:11];
+  assign command_next_word = {timing[14] | timing[13], timing[14] | timing[12]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,7 +113,7 @@ module accumulator
       command_end <= 1'b0;
     end else begin
       command_valid <= command_next;
-      command_end <= timing[13] && (header_bin == LAST_BIN);
+      command_end <= timing[14] && (header_bin == LAST_BIN);
     end
   end
 
@@ -184,7 +185,7 @@ module accumulator
     end
   end
 
-  // A write presented in cycle 5 is seen by any read presented from cycle 6 on
+  // A write presented in cycle 6 is seen by any read presented from cycle 7 on
   assign frame_landed = stage_end[WRITE_STAGE + 1];
 
   // Host read, one outstanding
@@ -290,6 +291,7 @@ module accumulator
     logic [31:0] sum_saturated;
     logic        transit_clock;
     logic        sum_clock;
+    logic        saturate_clock;
 
     assign read_enable[b] = command_valid || (host_issue && (pending_bank == 2'(b)));
 
@@ -305,11 +307,7 @@ module accumulator
       transit <= stage_clear[3] ? 32'd0 : read_data[b];
     end
 
-    // Saturating add
-    assign sum = {transit[31], transit} + {{8{product[b][24]}}, product[b]};
-    assign overflow = sum[32] ^ sum[31];
-    assign saturated[b] = stage_valid[4] && overflow;
-
+    // Add, then saturate in the next cycle
     clock_gate u_sum_gate (
       .clk(clk),
       .enable(stage_valid[4]),
@@ -318,6 +316,20 @@ module accumulator
     );
 
     always_ff @(posedge sum_clock) begin
+      sum <= {transit[31], transit} + {{8{product[b][24]}}, product[b]};
+    end
+
+    assign overflow = sum[32] ^ sum[31];
+    assign saturated[b] = stage_valid[5] && overflow;
+
+    clock_gate u_saturate_gate (
+      .clk(clk),
+      .enable(stage_valid[5]),
+      .test_enable(test_enable),
+      .gated_clk(saturate_clock)
+    );
+
+    always_ff @(posedge saturate_clock) begin
       sum_saturated <= overflow ? {sum[32], {31{!sum[32]}}} : sum[31:0];
     end
 

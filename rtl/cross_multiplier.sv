@@ -1,8 +1,9 @@
 // Cross-multiplier: four autos and six baselines per bin, one product word per bank per cycle.
 // The rotated spectra of a bin set are collected and then held for the four
 // product cycles while the next bin set is collected. In product cycle j, lane b
-// forms word 4b + j as the sum of two products, so each accumulator bank gets its
-// four words in order.
+// selects the operands of word 4b + j into its own registers, and forms the word
+// as the sum of two products in the next three cycles, so each accumulator bank
+// gets its four words in order.
 module cross_multiplier (
   input  logic             clk,
   input  logic             rst_n,
@@ -106,19 +107,25 @@ module cross_multiplier (
   end
 
   // Stage valids and word index
+  logic       select_valid;
+  logic [1:0] select_word;
   logic [1:0] multiply_valid;
   logic [1:0] multiply_word [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_word <= '0;
       multiply_valid <= '0;
       multiply_word[0] <= '0;
       multiply_word[1] <= '0;
       product_valid <= 1'b0;
       product_index <= '0;
     end else begin
-      multiply_valid <= {multiply_valid[0], operand_valid};
-      multiply_word[0] <= operand_word;
+      select_valid <= operand_valid;
+      select_word <= operand_word;
+      multiply_valid <= {multiply_valid[0], select_valid};
+      multiply_word[0] <= select_word;
       multiply_word[1] <= multiply_word[0];
       product_valid <= multiply_valid[1];
       product_index <= multiply_word[1];
@@ -132,6 +139,12 @@ module cross_multiplier (
     logic [1:0]  second;
     logic [15:0] first_multiplicand;
     logic [15:0] second_multiplicand;
+    logic [15:0] first_selected;
+    logic [15:0] second_selected;
+    logic [15:0] multiplier_re;
+    logic [15:0] multiplier_im;
+    logic        negate;
+    logic        select_clock;
 
     // Re V = re_i re_j + im_i im_j, Im V = im_i re_j - re_i im_j, auto = re^2 + im^2
     if (b == 0) begin : g_auto
@@ -162,17 +175,34 @@ module cross_multiplier (
     assign first_multiplicand = real_word ? hold_re[first] : hold_im[first];
     assign second_multiplicand = real_word ? hold_im[first] : hold_re[first];
 
+    // Selected operands registered beside the lane, because the hold registers
+    // are shared by all four lanes and sit far from most of them
+    clock_gate u_select_gate (
+      .clk(clk),
+      .enable(operand_valid),
+      .test_enable(test_enable),
+      .gated_clk(select_clock)
+    );
+
+    always_ff @(posedge select_clock) begin
+      first_selected <= first_multiplicand;
+      second_selected <= second_multiplicand;
+      multiplier_re <= hold_re[second];
+      multiplier_im <= hold_im[second];
+      negate <= !real_word;
+    end
+
     // Sum with the rounding shift by 8
     product_sum #(.ADDEND(ROUNDING), .SHIFT(8), .BITS(25)) u_product (
       .clk(clk),
       .test_enable(test_enable),
-      .load({multiply_valid, operand_valid}),
-      .multiplicand_a(first_multiplicand),
-      .multiplier_a(hold_re[second]),
+      .load({multiply_valid, select_valid}),
+      .multiplicand_a(first_selected),
+      .multiplier_a(multiplier_re),
       .negate_a(1'b0),
-      .multiplicand_b(second_multiplicand),
-      .multiplier_b(hold_im[second]),
-      .negate_b(!real_word),
+      .multiplicand_b(second_selected),
+      .multiplier_b(multiplier_im),
+      .negate_b(negate),
       .sum(product[b])
     );
   end

@@ -16,6 +16,7 @@ switch $kit {
     set tie_high {sky130_fd_sc_hd__conb_1 HI}
     set tie_low {sky130_fd_sc_hd__conb_1 LO}
     set buffer {sky130_fd_sc_hd__buf_2 A X}
+    set adder_cells $::env(FLOW_HOME)/platforms/sky130hd/cells_adders_hd.v
     # Enable flops cost 0.39 ns once they become scan flops; a plain flop and a mux costs 0.18 ns.
     set dont_use {
       sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
@@ -31,6 +32,8 @@ switch $kit {
     set tie_high {sg13g2_tiehi L_HI}
     set tie_low {sg13g2_tielo L_LO}
     set buffer {sg13g2_buf_1 A X}
+    # The kit has no full- or half-adder cell
+    set adder_cells {}
     set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
   }
   default { error "KIT must be sky130 or ihp, not '$kit'" }
@@ -65,10 +68,22 @@ splitnets
 yosys rename -wire t:*DFF*
 opt_clean
 
+# Full and half adders as kit cells where the kit has them. ABC's default mapping then
+# builds the rest from larger cells than its area script, at less than half the cell count.
+if {$adder_cells ne ""} {
+  extract_fa
+  techmap -map $adder_cells
+  opt
+}
+
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use_args -D $::env(SYNTH_PERIOD_PS)
+if {$adder_cells ne ""} {
+  abc -liberty $cell_lib {*}$dont_use_args -D $::env(SYNTH_PERIOD_PS)
+} else {
+  abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use_args -D $::env(SYNTH_PERIOD_PS)
+}
 
 setundef -zero
 splitnets

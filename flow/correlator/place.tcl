@@ -19,13 +19,24 @@ estimate_parasitics -placement
 
 # Ports buffered, then slew, capacitance and fanout repaired
 buffer_ports -buffer_cell $port_buffer
+# The resizer skips nets that case analysis holds constant, which left the scan enable trunk at
+# a 44 ns slew, so both test controls are freed while it runs.
+set test_controls [get_ports [list $test_mode_port $scan_enable_port]]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
 global_connect
 detailed_placement
 
-# Setup repair with ideal clocks; hold waits for the tree
+# Setup repair with ideal clocks and a margin for the tree; hold waits for the tree
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_repair_margin
+
+# Setup repair and legalization leave a few slews over the limit, so the electrical repair runs again
+estimate_parasitics -placement
+unset_case_analysis $test_controls
+repair_design
+set_case_analysis 0 $test_controls
 global_connect
 detailed_placement
 optimize_mirroring

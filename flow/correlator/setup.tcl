@@ -10,12 +10,11 @@ set threads $::env(FLOW_THREADS)
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set sram_masters {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set macro_lefs {}
 set macro_libs {}
 foreach master $sram_masters {
-  lappend macro_lefs $sram_dir/lef/$master.lef
+  lappend macro_lefs $build_dir/views/$master.lef
   lappend macro_libs $build_dir/views/${master}_TT_1p8V_25C.lib
 }
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -72,8 +71,12 @@ set met5_offset 13.6
 
 # Placement
 set place_density 0.5
+# The tree and the routed wires take about this much setup slack, so setup is repaired
+# with it in hand while moves are still cheap.
+set setup_repair_margin 0.6
 set port_buffer sky130_fd_sc_hd__buf_4
 set scan_enable_port scan_en
+set test_mode_port test_mode
 set fanout_threshold 200
 set fanout_buffer sky130_fd_sc_hd__buf_4
 set fanout_bin 100.0

@@ -32,7 +32,7 @@ SOURCES = [
 
 # Fixed latencies of this pipeline, in clk_core cycles
 READ_LATENCY = 4          # host read issued to result_read_valid
-LANDING_BASE = 24         # last FFT output of a frame to frame_landed, plus 5 per bin after bin 0
+LANDING_BASE = 26         # last FFT output of a frame to frame_landed, plus 5 per bin after bin 0
 SLOPE_WRITE_OFFSET = 40   # slope write after the first output of the frame that uses it
 
 # Stimulus row fields, least significant first
