@@ -19,7 +19,7 @@ module delay_line (
   // Pointer and read address
   clock_gate u_pointer_gate (
     .clk(clk),
-    .enable(write_enable || !rst_n),
+    .enable(write_enable),
     .test_enable(test_enable),
     .gated_clk(pointer_clock)
   );

@@ -32,7 +32,7 @@ module fft_twiddle_multiplier #(
 
   clock_gate u_clock_gate (
     .clk(clk),
-    .enable(in_valid || !rst_n),
+    .enable(in_valid),
     .test_enable(test_enable),
     .gated_clk(clk_valid)
   );

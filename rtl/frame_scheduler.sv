@@ -106,7 +106,7 @@ module frame_scheduler #(
 
     clock_gate u_slot_gate (
       .clk(clk),
-      .enable(slot_write || !rst_n),
+      .enable(slot_write),
       .test_enable(test_enable),
       .gated_clk(slot_clock)
     );
@@ -179,7 +179,7 @@ module frame_scheduler #(
 
   clock_gate u_start_gate (
     .clk(clk),
-    .enable(start || !rst_n),
+    .enable(start),
     .test_enable(test_enable),
     .gated_clk(start_clock)
   );
@@ -292,7 +292,7 @@ module frame_scheduler #(
 
   clock_gate u_counter_gate (
     .clk(clk),
-    .enable(start || skip || clear_counters || !rst_n),
+    .enable(start || skip || clear_counters),
     .test_enable(test_enable),
     .gated_clk(counter_clock)
   );

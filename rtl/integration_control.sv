@@ -251,7 +251,7 @@ module integration_control (
 
   clock_gate u_completion_gate (
     .clk(clk),
-    .enable(landed_last || clear_counters || !rst_n),
+    .enable(landed_last || clear_counters),
     .test_enable(test_enable),
     .gated_clk(completion_clock)
   );
@@ -279,7 +279,7 @@ module integration_control (
 
   clock_gate u_discard_gate (
     .clk(clk),
-    .enable((discard && discard_count != '1) || clear_counters || !rst_n),
+    .enable((discard && discard_count != '1) || clear_counters),
     .test_enable(test_enable),
     .gated_clk(discard_clock)
   );

@@ -46,7 +46,7 @@ module phase_rotator #(
 
     clock_gate u_gate (
       .clk(clk),
-      .enable((slope_write && (slope_write_generation == 2'(e))) || !rst_n),
+      .enable(slope_write && (slope_write_generation == 2'(e))),
       .test_enable(test_enable),
       .gated_clk(entry_clock)
     );

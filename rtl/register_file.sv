@@ -83,7 +83,7 @@ module register_file
 
   clock_gate u_length_gate (
     .clk(clk),
-    .enable((register_write && register_address == INT_LENGTH) || !rst_n),
+    .enable(register_write && register_address == INT_LENGTH),
     .test_enable(test_enable),
     .gated_clk(length_clk)
   );
@@ -109,7 +109,7 @@ module register_file
 
     clock_gate u_delay_gate (
       .clk(clk),
-      .enable(delay_enable || !rst_n),
+      .enable(delay_enable),
       .test_enable(test_enable),
       .gated_clk(delay_clk)
     );
@@ -124,7 +124,7 @@ module register_file
 
     clock_gate u_slope_gate (
       .clk(clk),
-      .enable(slope_enable || !rst_n),
+      .enable(slope_enable),
       .test_enable(test_enable),
       .gated_clk(slope_clk)
     );

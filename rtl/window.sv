@@ -141,7 +141,7 @@ module window #(
 
   clock_gate u_active_gate (
     .clk(clk),
-    .enable(switch_generation || !rst_n),
+    .enable(switch_generation),
     .test_enable(test_enable),
     .gated_clk(active_clock)
   );
@@ -252,7 +252,7 @@ module window #(
 
     clock_gate u_blank_gate (
       .clk(clk),
-      .enable(blank_increment || clear_counters || !rst_n),
+      .enable(blank_increment || clear_counters),
       .test_enable(test_enable),
       .gated_clk(blank_clock)
     );
