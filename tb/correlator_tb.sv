@@ -701,11 +701,16 @@ module correlator_tb;
   // ahb_hresetn five clk_fab cycles earlier, with a write and a read of DELAY3 in its first cycle
   // when first_access is set.
   task automatic power_on_reset(input bit first_access);
-    // Resets start high and fall here, so registers behind a stopped clock gate see the falling edge
+    // In a two-state simulator a register behind a closed clock gate resets only on a falling edge of
+    // its reset net. The reset synchronizers may start low, so test_mode bypasses them for the first
+    // nanoseconds and the resets fall through the bypass onto the internal nets.
+    test_mode = 1'b1;
     #1.0;
     rst_core_n = 1'b0;
     rst_dig_n = 1'b0;
     ahb_hresetn = 1'b0;
+    #1.0;
+    test_mode = 1'b0;
     mirror_reset();
     drive_idle();
     ahb_hsel = 1'b0;
