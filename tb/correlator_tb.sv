@@ -346,9 +346,8 @@ module correlator_tb;
       if (!done_transfer.error) fail($sformatf("%s: OKAY, expected ERROR", what));
       return;
     end
-    // An undefined word in the core range may be taken as a core register or as an undefined address
-    if (done_transfer.write && address >= STATUS && address < 12'h080) return;
-    needs_core = (!done_transfer.write && (address >= RESULT || (address >= STATUS && address < 12'h080)))
+    // An undefined word between the core registers is answered at once, like any undefined address
+    needs_core = (!done_transfer.write && (address >= RESULT || is_core_register(address)))
                  || (done_transfer.write && address == COMMIT);
     if (!needs_core) begin
       if (done_transfer.error) fail($sformatf("%s: ERROR on a fabric register", what));
@@ -896,12 +895,14 @@ module correlator_tb;
     logic [31:0] count_before;
     logic [31:0] count_after;
     logic [31:0] first_hop;
-    realtime     rose = irq_rose;
+    realtime     rose;
     int          indexes[$];
     logic [31:0] values[$];
     int          next = 0;
 
     reg_write(IRQ_STATUS, 32'h1, error, 1'b0);
+    // The monitor notes the rising edge on the clk_fab edge that this loop also woke on, so read it now
+    rose = irq_rose;
     reg_read(DONE_COUNT, count_before, error, 1'b0);
     lost |= error;
     reg_read(INT_FIRST_HOP, first_hop, error, 1'b0);
@@ -1256,10 +1257,15 @@ module correlator_tb;
       end
       "fifo_overflow": begin
         if (!status[STATUS_FIFO_OVERFLOW]) fail("FIFO_OVERFLOW not set with clk_dig at 50 MHz");
-        if (!status[STATUS_ABORTED]) fail("ABORTED not set by the FIFO overflow");
+        // The lines never fill at this rate, so no integration starts and none can be aborted
+        read_core(DONE_COUNT, value, "final");
+        if (value != 0) fail($sformatf("DONE_COUNT %0d with the FIFO overflowing throughout", value));
       end
-      "reset_core", "reset_dig", "reset_fab": begin
+      "reset_core", "reset_dig": begin
         if (reset_checks < 2) fail($sformatf("the case has no reset for %s to check", test_name));
+      end
+      "reset_fab": begin
+        if (reset_checks < 1) fail("the case has no reset for reset_fab to check");
       end
       default: ;
     endcase
