@@ -228,7 +228,8 @@ def nyquist():
         codes = [255 if edge % 2 else 0,
                  200,
                  sky.code(2, edge, delays[2], 0),
-                 sky.code(3, edge, delays[3], 0)]
+                 # a near full-scale tone at bin 7 and a weaker one between bins drive the multipliers hard
+                 clip(128 + tone(edge, 112, 100) + tone(edge, 301, 27))]
         stream.append(pack(codes))
     script = Script()
     start_of_run(script, delays, slopes, 16, readout=READ_SUBSET)
