@@ -1,0 +1,145 @@
+Angaran-CORR implementation notes
+=================================
+
+These notes record how the specification is implemented on sky130hd: the
+size that synthesis measured and the FFT length chosen from it, the outline
+derived from that size, the constraints by mode, and the flow that builds the
+block. The figures name the run in ``runs/`` that produced them.
+
+
+Synthesis and sizing
+--------------------
+
+The first synthesis mapped every adder as a Kogge-Stone prefix tree and used
+ABC's delay script, which builds exclusive-ORs and carries from small NAND
+gates. It gave 88,438 cells, 2.5 times the planned 35,000. The second recipe
+extracts full and half adders onto the kit's ``fa_1`` and ``ha_1`` cells and
+maps the rest with ABC's default script. Three RTL stages were split where the
+placed timing showed a long path (accumulator saturation, window multiplier,
+cross-multiplier operand select), with every value unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells (with the ten macros)
+     - Standard-cell area
+     - Run
+   * - sky130hd, FFT_POINTS = 64, first recipe
+     - 88,438
+     - 620,046 um2
+     - place_trial, first synthesis
+   * - sky130hd, FFT_POINTS = 32, first recipe
+     - 81,092
+     - 544,420 um2
+     - place_trial, first synthesis
+   * - sky130hd, FFT_POINTS = 64, adder cells
+     - 35,418
+     - 466,251 um2
+     - place_trial, second synthesis
+   * - sky130hd, FFT_POINTS = 32, adder cells
+     - 31,172
+     - not recorded
+     - place_trial, second synthesis
+   * - IHP SG13G2 reference, FFT_POINTS = 64
+     - 76,145
+     - 1,145,033 um2
+     - place_trial, second synthesis
+
+SG13G2 has no full-adder cell, so the IHP reference keeps the first recipe.
+
+Placement adds scan flip-flops (already in the count above as plain
+flip-flops), repair buffers and the fanout splitting of the scan enable and
+resets. At 64 points the placed block holds 39,237 standard cells besides the
+taps, close to the requirement's estimate of 38,000. At 32 points it would
+hold about 35,000, and the accumulator banks would be half used, because the
+window buffers, the cross-multiplier and the rotator do not shrink with the
+FFT. We therefore keep FFT_POINTS = 64, which also fills the ten macros
+exactly.
+
+
+Outline
+-------
+
+The floorplan script sizes the outline from the synthesized netlist. The core
+less the keep-out must hold the standard cells with 15% for tree, scan and
+repair, the taps (one 1.25 um2 tap per 28 um of row, 1.6% of the rows) and the
+macros, at 46% utilization:
+
+.. code-block:: text
+
+   usable = (1.15 x 466,251 + (1 - 0.016) x 1,957,368) / (0.46 - 0.016) = 5,549,050 um2
+
+With a 1.5:1 die, a 10 um margin between die and core and a keep-out of a
+quarter of the die height, this gives a die of 2974.32 x 1982.88 um and a
+keep-out of 495.72 um. Scan and repair already take the placed standard-cell
+area to 603,206 um2 (29% over synthesis, not 15%), so placed utilization is
+47.1%. The outline stays provisional until RTL freeze, when it is fixed from
+the first full pass so that the measured utilization is 46%.
+
+
+Constraints
+-----------
+
+One SDC (``constraints/correlator.sdc``) serves every mode and reads the mode
+from ``SIGNOFF_MODE``. It is arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode, scan_en
+     - Clocks
+     - Ports
+   * - func
+     - 0, 0
+     - clk_core 12.5 ns, clk_dig 62.5 ns, clk_fab 20 ns, asynchronous
+     - tick 5.6 ns on clk_core, samples 25 ns on clk_dig, AHB 10 ns in and
+       9 ns out on clk_fab, from the mean clock arrival
+   * - shift
+     - 1, 1
+     - clk_core 50 ns, reaching the clk_dig and clk_fab trees through the
+       clock multiplexers
+     - every port at 20% of the test clock
+
+Crossings between the functional clocks are bounded by one core period with
+``set_max_delay -ignore_clock_latency`` and have their hold check removed with
+``set_false_path -hold``. There is no clock group and no blanket false path.
+In func the test-clock input of each clock multiplexer is disabled, because
+the timer's clock network does not follow the case analysis on its select.
+Derates are 5% early and late on cells and nets, and 10% on the SRAM macros,
+whose Liberty is typical-only. The SRAM address, mask and control pins carry a
+0.04 ns transition limit in that Liberty, which no cell meets at the slow
+corner. The flow therefore reads a run-time copy without it, and the SDC sets
+a 0.75 ns design limit.
+
+
+Flow
+----
+
+The flow is a set of OpenROAD Tcl scripts driven by ``flow/flow.mk``. Each
+stage reads the previous stage's database and writes its own under
+``build/correlator/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Output
+   * - synthesis
+     - ``synth/correlator.tcl``
+     - ``1_synth.v``
+   * - floorplan, macros, pins, keep-out, taps
+     - ``flow/correlator/floorplan.tcl``
+     - ``2_1_floorplan.odb``
+   * - power grid
+     - ``flow/correlator/pdn.tcl``
+     - ``2_2_pdn.odb``
+   * - scan flip-flops, placement, repair
+     - ``flow/correlator/place.tcl``
+     - ``3_place.odb``
+
+The floorplan check (``scripts/check_floorplan.tcl``) holds the placed
+database to the floorplan targets: utilization, outline ratio, keep-out, pin
+sides, macro orientation and spacing, and the signal layers.

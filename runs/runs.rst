@@ -1,0 +1,47 @@
+Runs
+====
+
+One row per run that decided something. WNS, TNS and hold are at the slow
+(setup) and fast (hold) corners of the stage reached, with ideal clocks before
+the clock tree. The record of each run is in the file named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - first synthesis, 88,438 cells
+     - placement
+     - -0.043
+     - -0.078
+     - -0.231
+     - not run
+     - not run
+     - 762,555
+     - place_trial.rst
+   * - adder cells, first RTL
+     - placement
+     - -2.524
+     - -61.9
+     - -0.220
+     - not run
+     - not run
+     - not recorded
+     - place_trial.rst
+   * - adder cells, pipelined RTL, 35,418 cells
+     - placement
+     - +0.594
+     - 0
+     - +0.039
+     - 12 gcells on met2 (trial global route)
+     - not run
+     - 603,206
+     - place_trial.rst
