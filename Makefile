@@ -19,7 +19,7 @@ bench:
 	$(SIGNOFF) run signoff/correlator.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	$(SIGNOFF) run signoff/correlator.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/correlator.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: place
 	$(SIGNOFF) run signoff/correlator.toml --early $(BUILD)/correlator/3_place.odb --out $(BUILD)/signoff/early
