@@ -2,21 +2,23 @@
 //
 // Each run is chosen with +test=NAME and, except for ahb and the swept part of reset_min, plays the
 // stimulus of tests/cases/NAME and compares what it reads over AHB with the reference model.
-//   workload            delays 0, 1023, 1 and 512, four 64-frame integrations each read in full during
-//                       the next one, FIGURE cycles_per_bin_set from the done interrupts
+//   workload            delays 0, 1023, 1 and 512, 80-frame integrations each read in full during the
+//                       next one, FIGURE cycles_per_bin_set from the done interrupts
 //   max_delay           every delay at 1023, enable and tick right after reset, first integration at hop 32
 //   nyquist             alternating full-scale samples on telescope 0, bin 0 against the model
 //   commit_every_frame  new delays and slopes every two hops, one-frame integrations, DISCARD_COUNT
-//   blanked             dig_valid[2] low throughout, zero auto of telescope 2, BLANK_COUNT2
+//   blanked             dig_valid[2] low for 66 hops, zero auto of telescope 2, BLANK_COUNT2
 //   dig_fast            clk_dig 1% fast, one-frame integrations checked by first hop, SKIP_COUNT > 0
-//   fifo_overflow       clk_dig at 50 MHz, FIFO_OVERFLOW and ABORTED, later results intact
+//   fifo_overflow       clk_dig at 50 MHz: FIFO_OVERFLOW and no integration; then a 50 MHz burst inside
+//                       an integration: ABORTED, and the integration after the refill is unchanged
 //   ahb                 every response and register of the interface, transfers in the first cycle
 //                       after ahb_hresetn, commit handshake, interrupt, abort and counter clear
 //   reset_core          rst_core_n mid-integration, ERROR while in reset, access right after, FIFO across it
 //   reset_dig           rst_dig_n mid-integration, access during and right after, abort and refill
-//   reset_fab           ahb_hresetn mid-readout, first transfer after it, register reset values, re-enable
+//   reset_fab           ahb_hresetn mid-run, first transfer after it, register reset values, re-enable
 //   reset_min           each reset at its minimum length, alone and together, from a random state (+seed),
-//                       released across a FIFO pointer transfer and a bridge handshake, sample counts exact
+//                       released across a FIFO pointer transfer and a bridge handshake with exact sample
+//                       counts, then the model's case of minimum-length resets
 // Every run also checks the AHB protocol on the slave outputs and the response of every transfer.
 `timescale 1ns/1ps
 
@@ -143,7 +145,14 @@ module correlator_tb;
   bit dig_phase = 1'b1;
 
   always #(core_period / 2.0) clk_core = ~clk_core;
-  always #(fab_period / 2.0) clk_fab = ~clk_fab;
+  bit fab_running = 1'b1;
+  bit fab_phase = 1'b1;
+
+  always begin
+    #(fab_period / 2.0);
+    fab_phase = ~fab_phase;
+    clk_fab = fab_running ? fab_phase : 1'b0;
+  end
 
   // A stopped clk_dig restarts on its own grid of rising edges
   always begin
@@ -212,16 +221,23 @@ module correlator_tb;
 
   realtime fab_edge_time = 0.0;
 
-  always @(posedge clk_fab) fab_edge_time = $realtime;
+  // The bus master and monitor follow clk_fab, or clk_core while test mode puts clk_core on the
+  // fabric tree
+  bit   bus_on_core = 1'b0;
+  logic bus_clock;
 
-  // Bench outputs change 1 ns after a clk_fab rising edge
+  assign bus_clock = bus_on_core ? clk_core : clk_fab;
+
+  always @(posedge bus_clock) fab_edge_time = $realtime;
+
+  // Bench outputs change 1 ns after a bus clock rising edge
   function automatic bit at_drive_time();
     realtime since = $realtime - fab_edge_time;
-    return clk_fab && since > 0.999 && since < 1.001;
+    return bus_clock && since > 0.999 && since < 1.001;
   endfunction
 
   task automatic fab_cycles(input int count);
-    repeat (count) @(posedge clk_fab);
+    repeat (count) @(posedge bus_clock);
     #1.0;
   endtask
 
@@ -346,24 +362,29 @@ module correlator_tb;
       if (!done_transfer.error) fail($sformatf("%s: OKAY, expected ERROR", what));
       return;
     end
-    // An undefined word between the core registers is answered at once, like any undefined address
+    // Undefined addresses, the unused words between the core registers among them, answer at once
+    // even while the core is in reset
     needs_core = (!done_transfer.write && (address >= RESULT || is_core_register(address)))
                  || (done_transfer.write && address == COMMIT);
     if (!needs_core) begin
-      if (done_transfer.error) fail($sformatf("%s: ERROR on a fabric register", what));
-      if (done_transfer.waits != 0 && !(done_transfer.write && (is_shadow(address) || address == COMMIT))
-          && address < 12'h038) begin
-        fail($sformatf("%s: %0d wait states on a fabric register", what, done_transfer.waits));
+      if (done_transfer.error) fail($sformatf("%s: ERROR outside the core", what));
+      if (done_transfer.waits != 0 && !(done_transfer.write && is_shadow(address))) begin
+        fail($sformatf("%s: %0d wait states outside the core", what, done_transfer.waits));
       end
       return;
     end
+    // The host side sees a core reset two to three clk_fab edges after it falls and four to five
+    // after it rises
     core_down_throughout = !rst_core_n && core_reset_fell <= done_transfer.issued;
-    core_down_near = !rst_core_n || core_reset_rose >= done_transfer.issued - 5 * fab_period;
+    core_down_near = !rst_core_n || core_reset_rose >= done_transfer.issued - 7 * fab_period;
     if (core_down_throughout && !done_transfer.error) begin
       fail($sformatf("%s: OKAY while the core is in reset", what));
     end
     if (!core_down_near && done_transfer.error) begin
       fail($sformatf("%s: ERROR with the core out of reset", what));
+    end
+    if (!done_transfer.error && !done_transfer.write && is_core_register(address) && done_transfer.waits > 9) begin
+      fail($sformatf("%s: %0d wait states on a core register", what, done_transfer.waits));
     end
     if (!done_transfer.error && !done_transfer.write) begin
       if (done_transfer.waits == 0) fail($sformatf("%s: core read answered without wait states", what));
@@ -402,7 +423,7 @@ module correlator_tb;
       end
       if (address_index < 0 && data_index < 0) break;
 
-      @(posedge clk_fab);
+      @(posedge bus_clock);
       if (!ahb_hresetn) begin
         if (address_index >= 0) bus_list[address_index].aborted = 1'b1;
         if (data_index >= 0) bus_list[data_index].aborted = 1'b1;
@@ -519,7 +540,7 @@ module correlator_tb;
   logic irq_previous = 1'b0;
   realtime irq_rose = 0.0;
 
-  always @(posedge clk_fab) begin
+  always @(posedge bus_clock) begin
     if (monitor_on) begin
       if (!ahb_hresetn) begin
         fab_reset_cycles++;
@@ -640,6 +661,8 @@ module correlator_tb;
   localparam int SOURCE_CASE = 0;
   localparam int SOURCE_COUNT = 1;
   localparam int SOURCE_RANDOM = 2;
+  localparam int SOURCE_HOP_PATTERN = 3;
+  localparam int SOURCE_HOLD = 4;
 
   int stream_source = SOURCE_CASE;
   int stream_stop_t = 1 << 30;
@@ -664,6 +687,13 @@ module correlator_tb;
         dig_valid = 4'hF;
         dig_data = {4{next_t[7:0]}} + 32'h0301_0200;
       end
+      SOURCE_HOP_PATTERN: begin
+        dig_valid = 4'hF;
+        for (int i = 0; i < 4; i++) begin
+          dig_data[8 * i +: 8] = 8'(98 + ((next_t & 31) * (7 + 2 * i) + 13 * i) % 61);
+        end
+      end
+      SOURCE_HOLD: ;
       default: begin
         logic [31:0] bits;
         bits = random_word();
@@ -809,7 +839,6 @@ module correlator_tb;
   bit   readout_busy = 1'b0;
   bit   readout_stop = 1'b0;
   int   readout_code = 0;
-  int   readout_position = 0;
   int   sets_kept = 0;
   int   sets_dropped = 0;
   int   words_compared = 0;
@@ -819,38 +848,34 @@ module correlator_tb;
   realtime kept_times[$];
   int   kept_counts[$];
 
+  // Words read after each done interrupt, by the READOUT event's data: 0 reads all 512 in order,
+  // 1 reads the 48 words of bins 0, 1 and 31
   task automatic readout_words(output int indexes[$]);
-    int list[$];
-    int length;
-    int cycles_per_word;
-    int budget;
-    int words;
     indexes = {};
     if (readout_code == 0) begin
       for (int i = 0; i < RESULT_WORDS; i++) indexes.push_back(i);
-      return;
-    end
-    if (readout_code == 1) begin
-      for (int i = 0; i < 32; i++) list.push_back(i);
-      for (int i = 0; i < 16; i++) list.push_back(31 * 16 + i);
     end else begin
-      for (int i = 0; i < RESULT_WORDS; i++) list.push_back(i);
+      if (readout_code != 1) fail($sformatf("unknown readout selection %0d", readout_code));
+      for (int i = 0; i < 32; i++) indexes.push_back(i);
+      for (int i = 0; i < 16; i++) indexes.push_back(31 * 16 + i);
     end
-    length = committed_length == 0 ? 1 : int'(committed_length);
-    cycles_per_word = core_reads > 0 ? (core_read_cycles + core_reads - 1) / core_reads : 13;
-    budget = length * 90 - 8 - 3 * cycles_per_word;
-    words = budget / cycles_per_word;
-    if (words < 2) words = 2;
-    if (words > list.size()) words = list.size();
-    for (int i = 0; i < words; i++) begin
-      indexes.push_back(list[(readout_position + i) % list.size()]);
-    end
-    readout_position = (readout_position + words) % list.size();
   endtask
+
+  // Whether telescope 2 was blanked in every sample that an integration from first_hop can reach,
+  // a whole delay line earlier included
+  function automatic bit blanked_throughout(input int telescope, input int first_hop);
+    int last = 32 * (first_hop + int'(committed_length) + 2);
+    for (int t = 32 * first_hop - 1024; t < last; t++) begin
+      if (t >= 0 && (t >= stream_count || stream_words[t][32 + telescope])) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   task automatic compare_set(input int ordinal, input logic [15:0] first_hop, input int indexes[$],
                              input logic [31:0] values[$]);
     int base;
+    bit telescope2_blanked = test_name == "blanked" && blanked_throughout(2, int'(first_hop));
+    if (test_name == "blanked" && !telescope2_blanked) fail("blanked: an integration reaches valid samples of telescope 2");
     if (by_hop_count > 0) begin
       if ((int'(first_hop) + 1) * RESULT_WORDS > by_hop_count) begin
         fail($sformatf("integration with first hop %0d has no expected block", first_hop));
@@ -876,7 +901,7 @@ module correlator_tb;
                        ordinal, first_hop, indexes[i] / 16, indexes[i] % 16, values[i],
                        expected_words_at(base + indexes[i])));
       end
-      if (test_name == "blanked" && indexes[i] % 16 == 2 && values[i] != 0) begin
+      if (telescope2_blanked && indexes[i] % 16 == 2 && values[i] != 0) begin
         fail($sformatf("blanked telescope 2: auto of bin %0d is 0x%08h", indexes[i] / 16, values[i]));
       end
     end
@@ -1062,11 +1087,11 @@ module correlator_tb;
       if (!value[STATUS_ABORTED]) fail("ABORTED not set by a digitizer reset during an integration");
       expect_read(CONTROL, mirror[0], "during digitizer reset");
       reset_checks++;
+      bus_acquire(1'b1);
     end
     wait_for_t(start + duration, reached);
     rst_dig_n = 1'b1;
     if (test_name == "reset_dig") begin
-      bus_acquire(1'b1);
       bus_list = {};
       bus_list.push_back(transfer(1'b0, STATUS, 32'h0));
       bus_list.push_back(transfer(1'b1, IRQ_ENABLE, mirror[IRQ_ENABLE[5:2]]));
@@ -1147,24 +1172,54 @@ module correlator_tb;
     events_done = 1'b1;
   endtask
 
+  // All three resets at once, as at power-on, so that a case can follow other traffic
+  task automatic case_reset();
+    @(negedge clk_dig);
+    rst_core_n = 1'b0;
+    rst_dig_n = 1'b0;
+    to_drive_time();
+    ahb_hresetn = 1'b0;
+    mirror_reset();
+    bus_acquire(1'b1);
+    wait (!readout_busy);
+    fab_cycles(15);
+    ahb_hresetn = 1'b1;
+    bus_release();
+    @(negedge clk_dig);
+    rst_core_n = 1'b1;
+    repeat (8) @(negedge clk_dig);
+    rst_dig_n = 1'b1;
+    restart_time_base();
+  endtask
+
   // Runs with case files
-  task automatic run_case();
+  task automatic run_case(input bit from_power_on);
     logic [31:0] value;
     logic [31:0] status;
     bit          error;
     bit          exact_rate = test_name inside {"workload", "max_delay", "nyquist", "commit_every_frame", "blanked"};
     int          blanks [4];
     int          ready_frames;
+    int          stop_t;
 
-    stream_stop_t = stream_count - 1;
+    stop_t = stream_count - 1;
     for (int i = 0; i < event_count; i++) begin
-      if (event_words[i][95:88] == OP_END && int'(event_words[i][127:96]) < stream_stop_t) begin
-        stream_stop_t = int'(event_words[i][127:96]);
+      if (event_words[i][95:88] == OP_END && int'(event_words[i][127:96]) < stop_t) begin
+        stop_t = int'(event_words[i][127:96]);
       end
     end
-    watchdog_ns = 700.0 + (stream_stop_t + 10.0) * dig_period + 400_000.0;
+    watchdog_ns = $realtime + 2_000.0 + (stop_t + 10.0) * dig_period + 400_000.0;
 
-    power_on_reset(1'b0);
+    if (from_power_on) begin
+      power_on_reset(1'b0);
+    end else begin
+      case_reset();
+    end
+    stream_source = SOURCE_CASE;
+    stream_stop_t = stop_t;
+    committed_length = 16'd1;
+    completions = 0;
+    done_seen = 0;
     fork
       readout_loop();
     join_none
@@ -1260,6 +1315,7 @@ module correlator_tb;
         // The lines never fill at this rate, so no integration starts and none can be aborted
         read_core(DONE_COUNT, value, "final");
         if (value != 0) fail($sformatf("DONE_COUNT %0d with the FIFO overflowing throughout", value));
+        overflow_during_integration();
       end
       "reset_core", "reset_dig": begin
         if (reset_checks < 2) fail($sformatf("the case has no reset for %s to check", test_name));
@@ -1321,7 +1377,7 @@ module correlator_tb;
       "workload", "max_delay", "nyquist", "commit_every_frame", "blanked", "dig_fast", "fifo_overflow",
       "reset_core", "reset_dig", "reset_fab": begin
         load_case(1'b1);
-        if (failures == 0) run_case();
+        if (failures == 0) run_case(1'b1);
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase

@@ -9,13 +9,13 @@
     ahb_haddr = address;
     ahb_hsize = WORD;
     hready_forced = hold_ready_low;
-    @(posedge clk_fab);
+    @(posedge bus_clock);
     if (!ahb_hreadyout || ahb_hresp) fail($sformatf("HTRANS %0d with HSEL %0d not answered with zero-wait OKAY", kind, select));
     #1.0;
     hready_forced = 1'b0;
     drive_idle();
     ahb_hwdata = data;
-    @(posedge clk_fab);
+    @(posedge bus_clock);
     if (!ahb_hreadyout || ahb_hresp) fail("bus cycle after an untaken address phase not zero-wait OKAY");
     #1.0;
     ahb_hwdata = '0;
@@ -66,6 +66,36 @@
     committed_length = mirror[INT_LENGTH[5:2]][15:0];
   endtask
 
+  // Test mode puts clk_core on every tree. With clk_fab and clk_dig stopped, the fabric registers
+  // must still answer, now on clk_core, and samples must still be taken.
+  task automatic test_mode_clocks();
+    logic [31:0] first;
+    logic [31:0] last;
+    bus_acquire(1'b1);
+    stream_source = SOURCE_HOLD;
+    dig_valid = 4'h7;
+    fab_running = 1'b0;
+    dig_running = 1'b0;
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    bus_on_core = 1'b1;
+    bus_release();
+    fab_cycles(8);
+    expect_write(DELAY0 + 12'h8, 32'h1A5, "test mode");
+    expect_read(DELAY0 + 12'h8, 32'h1A5, "fabric register on clk_core in test mode");
+    expect_read(ID, ID_VALUE, "test mode");
+    read_core(BLANK_COUNT0 + 12'hC, first, "test mode");
+    fab_cycles(200);
+    read_core(BLANK_COUNT0 + 12'hC, last, "test mode");
+    if (last <= first) fail("no sample taken in test mode with clk_dig stopped");
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    bus_on_core = 1'b0;
+    fab_running = 1'b1;
+    dig_running = 1'b1;
+    fab_cycles(4);
+  endtask
+
   task automatic run_ahb();
     logic [31:0] value;
     logic [31:0] other;
@@ -73,7 +103,7 @@
     bit          error;
     bit          reached;
     realtime     start;
-    logic [11:0] undefined [$];
+    logic [11:0] addresses [$];
 
     watchdog_ns = 800_000.0;
     power_on_reset(1'b1);
@@ -107,36 +137,36 @@
     expect_read(COMMIT, 32'h0, "COMMIT idle");
 
     // Undefined addresses read 0 and ignore writes
-    undefined = '{12'h038, 12'h03C, 12'h080, 12'h0FC, 12'h100, 12'h400, 12'h7FC, 12'h058, 12'h05C, 12'h070, 12'h07C};
-    foreach (undefined[i]) begin
+    addresses = '{12'h038, 12'h03C, 12'h080, 12'h0FC, 12'h100, 12'h400, 12'h7FC, 12'h058, 12'h05C, 12'h070, 12'h07C};
+    foreach (addresses[i]) begin
       transfer_t result;
-      bus_single(transfer(1'b1, undefined[i], 32'hFFFF_FFFF), result);
-      expect_read(undefined[i], 32'h0, "undefined address");
+      bus_single(transfer(1'b1, addresses[i], 32'hFFFF_FFFF), result);
+      expect_read(addresses[i], 32'h0, "undefined address");
     end
     expect_fabric_mirror("after writes to undefined addresses");
 
     // Sizes and alignment
-    undefined = '{CONTROL, DELAY0, COMMIT, STATUS, RESULT, 12'h038, RESULT + 12'h7FC};
-    foreach (undefined[i]) begin
+    addresses = '{CONTROL, DELAY0, COMMIT, STATUS, RESULT, 12'h038, RESULT + 12'h7FC};
+    foreach (addresses[i]) begin
       for (int size = 0; size < 8; size++) begin
         if (size == int'(WORD)) continue;
-        expect_error(1'b0, undefined[i], 3'(size), "size");
-        expect_error(1'b1, undefined[i], 3'(size), "size");
+        expect_error(1'b0, addresses[i], 3'(size), "size");
+        expect_error(1'b1, addresses[i], 3'(size), "size");
       end
       for (int offset = 1; offset < 4; offset++) begin
-        expect_error(1'b0, undefined[i] + 12'(offset), WORD, "alignment");
-        expect_error(1'b1, undefined[i] + 12'(offset), WORD, "alignment");
+        expect_error(1'b0, addresses[i] + 12'(offset), WORD, "alignment");
+        expect_error(1'b1, addresses[i] + 12'(offset), WORD, "alignment");
       end
-      expect_error(1'b1, undefined[i] + 12'h1, 3'd0, "byte");
-      expect_error(1'b1, undefined[i] + 12'h2, 3'd1, "halfword");
+      expect_error(1'b1, addresses[i] + 12'h1, 3'd0, "byte");
+      expect_error(1'b1, addresses[i] + 12'h2, 3'd1, "halfword");
     end
     expect_fabric_mirror("after ERROR writes");
     expect_read(COMMIT, 32'h0, "no commit from an ERROR write");
 
     // Writes to the result window and the core registers
-    undefined = '{RESULT, RESULT + 12'h7FC, RESULT + 12'h100, STATUS, DONE_COUNT, INT_FIRST_HOP, SKIP_COUNT,
+    addresses = '{RESULT, RESULT + 12'h7FC, RESULT + 12'h100, STATUS, DONE_COUNT, INT_FIRST_HOP, SKIP_COUNT,
                   DISCARD_COUNT, FRAME_COUNT, BLANK_COUNT0, BLANK_COUNT0 + 12'hC};
-    foreach (undefined[i]) expect_error(1'b1, undefined[i], WORD, "write of a read-only core word");
+    foreach (addresses[i]) expect_error(1'b1, addresses[i], WORD, "write of a read-only core word");
     expect_read(STATUS, 32'h8, "STATUS after ERROR writes", 32'h0000_070D);
     expect_read(DONE_COUNT, 32'h0, "DONE_COUNT after ERROR writes");
 
@@ -203,6 +233,8 @@
     expect_error(1'b1, COMMIT, WORD, "COMMIT during core reset");
     expect_read(COMMIT, 32'h0, "COMMIT after an ERROR commit");
     expect_read(CONTROL, 32'h1, "fabric register during core reset");
+    expect_read(12'h058, 32'h0, "undefined core word during core reset");
+    expect_read(12'h038, 32'h0, "undefined word during core reset");
     fork pulse_tick(); join_none
     wait_ns(260.0 - ($realtime - start));
     bus_acquire(1'b1);
@@ -365,6 +397,7 @@
     end
     expect_write(CONTROL, 32'h0, "disable");
     fab_cycles(20);
+    test_mode_clocks();
     $display("ahb: %0d transfers checked", transfers_checked);
     report_core_reads();
   endtask
@@ -525,7 +558,7 @@
     #(offset);
     bus_list = {};
     bus_list.push_back(transfer(1'b0, CONTROL, 32'h0));
-    bus_list.push_back(transfer(1'b0, STATUS, 32'h0));
+    bus_list.push_back(transfer(1'b0, IRQ_ENABLE, 32'h0));
     reset_pulse(1'b0, 1'b1, DIG_RESET_MIN);
     if (bus_list[0].error || bus_list[1].error) fail($sformatf("%s: register access during the reset got ERROR", what));
     released = dig_edges;
@@ -661,7 +694,92 @@
     read_core(FRAME_COUNT, later, "end");
     if (later < value + 3) fail($sformatf("FRAME_COUNT went from %0d to %0d in 8 us", value, later));
     if (late_first_cycles >= 50) fail("no transfer right after a core or digitizer reset release");
+    background_on = 1'b0;
+
+    // The model's case, from all three resets at once
+    load_case(1'b1);
+    if (failures == 0) run_case(1'b0);
     $display("reset_min: %0d transfers checked, %0d releases without a first-cycle transfer", transfers_checked,
              late_first_cycles);
     report_core_reads();
+  endtask
+
+  // fifo_overflow, after the case: the lines never fill at 50 MHz, so clk_dig returns to 16 MHz with a
+  // stream that repeats every hop. Every clean frame then gives the same products and every
+  // integration of one length the same words. A burst at 50 MHz breaks one integration off, and the
+  // integration after the refill must match the one before.
+  task automatic wait_done_count(input logic [31:0] above, input realtime limit, input string what,
+                                 output logic [31:0] value);
+    bit      error;
+    realtime start = $realtime;
+    forever begin
+      reg_read(DONE_COUNT, value, error);
+      if (!error && value > above) break;
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: DONE_COUNT still %0d after %0.0f ns", what, value, limit));
+        break;
+      end
+      wait_ns(500.0);
+    end
+  endtask
+
+  task automatic overflow_during_integration();
+    logic [31:0] reference [64];
+    logic [31:0] value;
+    logic [31:0] count;
+    bit          nonzero = 1'b0;
+
+    stream_stop_t = 1 << 30;
+    stream_source = SOURCE_HOP_PATTERN;
+    dig_period = 62.5;
+    dig_running = 1'b1;
+    watchdog_ns = $realtime + 600_000.0;
+    for (int i = 0; i < 4; i++) begin
+      expect_write(DELAY0 + 12'(4 * i), 32'h0, "pattern");
+      expect_write(SLOPE0 + 12'(4 * i), 32'h0, "pattern");
+    end
+    expect_write(INT_LENGTH, 32'h8, "pattern");
+    commit_and_wait(32'h1, "pattern");
+    expect_write(CONTROL, 32'h1, "pattern");
+    wait_ns(6_000.0);
+    pulse_tick();
+    wait_done_count(32'h0, 120_000.0, "first integration at 16 MHz", count);
+
+    // Reference words of bins 0 to 3
+    for (int i = 0; i < 64; i++) begin
+      read_core(RESULT + 12'(4 * i), reference[i], "reference");
+      nonzero |= reference[i] != 0;
+    end
+    if (!nonzero) fail("the hop pattern gives all-zero results");
+
+    // Clear, wait for a completion, then a 4 us burst a quarter into the next integration
+    commit_and_wait(32'h2, "clear before the burst");
+    expect_read(STATUS, 32'h0, "sticky bits cleared", 32'h0000_0700);
+    wait_done_count(32'h0, 40_000.0, "completion before the burst", count);
+    wait_ns(4_000.0);
+    read_core(STATUS, value, "before the burst");
+    if (!value[STATUS_INTEGRATING]) fail("not integrating before the burst");
+    dig_period = 20.0;
+    wait_ns(4_000.0);
+    dig_period = 62.5;
+    wait_ns(2_000.0);
+    read_core(DONE_COUNT, count, "after the burst");
+    read_core(STATUS, value, "after the burst");
+    if (!value[STATUS_FIFO_OVERFLOW]) fail("FIFO_OVERFLOW not set by a burst at 50 MHz");
+    if (!value[STATUS_ABORTED]) fail("ABORTED not set by a FIFO overflow during an integration");
+    if (value[STATUS_INTEGRATING]) fail("still INTEGRATING after the FIFO overflow");
+    wait_ns(20_000.0);
+    expect_read(DONE_COUNT, count, "aborted integration never completes");
+
+    // Refill, a new integration, and the same words as before the burst
+    wait_ns(60_000.0);
+    pulse_tick();
+    wait_done_count(count, 60_000.0, "integration after the overflow", value);
+    for (int i = 0; i < 64; i++) begin
+      read_core(RESULT + 12'(4 * i), value, "after the overflow");
+      if (value != reference[i]) begin
+        fail($sformatf("bin %0d word %0d after the overflow: 0x%08h, before it 0x%08h", i / 16, i % 16, value,
+                       reference[i]));
+      end
+    end
   endtask
