@@ -1,16 +1,17 @@
-# Angaran-CORR correlator, sky130hd: modes func and shift
+# Angaran-CORR correlator, sky130hd: modes func, shift and capture
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift capture}} {
   error "correlator.sdc: unknown mode '$mode'"
 }
 
 # Clocks
-# In shift the test clock enters on clk_core and reaches the clk_dig and clk_fab trees through their muxes.
+# In shift and capture the test clock enters on clk_core and reaches the clk_dig and clk_fab trees
+# through their muxes, so every register is on the one clock.
 if {$mode eq "func"} {
   create_clock -name clk_core -period 12.5 [get_ports clk_core]
   create_clock -name clk_dig -period 62.5 [get_ports clk_dig]
@@ -22,16 +23,20 @@ set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test controls
-# Both controls are static in each mode; shift holds scan_en and test_mode high together.
+# Both controls are static in each mode. Shift holds scan_en and test_mode high together, and
+# capture holds test_mode high with scan_en low.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
   # The timer's clock network ignores the case analysis on the mux selects, so the test clock input
   # of each clock mux is cut as well; otherwise every register behind a mux shows two clocks.
   set_disable_timing -from A1 -to X [get_cells {u_clk_dig_mux/u_cell u_clk_fab_mux/u_cell}]
-} else {
+} elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # On-chip variation
@@ -103,6 +108,9 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dig]
   # Host requests, configuration words and the fabric reset reach the core within one core period.
   set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+  # ahb_hresetn reaches the core's reset synchronizer straight from its port. Its path starts after the
+  # fabric's own 10 ns budget and the clk_fab tree, so it gets one core period beyond that budget.
+  set_max_delay 22.5 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk_core]
   # The core synchronizers resolve fabric data, so these paths have no hold relation.
   set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
   # Readout words, acknowledgements and done reach the fabric within one core period.
@@ -110,7 +118,8 @@ if {$mode eq "func"} {
   # The fabric synchronizers resolve core data, so these paths have no hold relation.
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 } else {
-  # The tester drives and samples every port on the test clock at 20% of its period.
+  # In shift and capture the tester drives and samples every port on the test clock at 20% of its period.
+  # The former crossings are then paths of one clock between the three trees, timed for setup and hold.
   set tester [at_mean_arrival clk_core]
   set shift_inputs [concat $core_inputs $digitizer_inputs $ahb_inputs $scan_inputs $reset_inputs]
   set shift_outputs [concat $ahb_outputs $scan_outputs]

@@ -583,6 +583,73 @@ chains balanced to within one flip-flop, stitched by placement after global
 placement. No chain ends on the first stage of a synchronizer. The scan ports
 stand in the RTL with scan_out tied low until the flow stitches the chains.
 
+Scan chains
+~~~~~~~~~~~
+
+The flow cuts the scan flip-flops by height into eight bands of equal count,
+one chain to a band, and walks each band as a serpentine over an even number
+of strips about 40 um tall. Every chain therefore starts and ends at the east
+edge, where the scan ports are, and the bands take the scan inputs in the
+order of their height on that edge. A synchronizer's first stage (``stage[0]`` in
+sync_bit and reset_sync) is always followed on its chain by its own second
+stage, so it feeds nothing but that flip-flop and never ends a chain. In shift
+every flip-flop is clocked by clk_core, the clk_dig and clk_fab trees through
+their clock muxes, so the chains need no lockup latches. Hold between chain
+neighbours on different trees is repaired at the fast corner.
+
+Capture runs with test_mode 1 and scan_en 0 on the same 50 ns test clock. The
+former crossings between the three domains are then paths of one clock from
+one tree to another, which the ``capture`` mode of the constraints times for
+setup and hold. Resets come straight from their ports in both test modes.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock port drives one clkbuf_16 beside its pin, so the port's driver only
+sees a few microns of wire. The trees are built from there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Root
+     - Sinks
+   * - clk_core
+     - root buffer at the clk_core pin
+     - every clk_core register, the clk_core clock gates, the SRAM clock pins
+       and the test inputs of the two clock muxes
+   * - clk_dig
+     - output of u_clk_dig_mux
+     - sample capture and the FIFO write side, with their clock gates
+   * - clk_fab
+     - output of u_clk_fab_mux
+     - AHB slave, register file and the fabric side of the bridge, with their
+       clock gates
+
+Every sdlclkp output starts a subtree of its own. The gates are sinks of the
+upper tree, clustered up to eight within 150 um, and the registers on the
+ungated branches are delayed to the latency of the gated ones, so a gated and
+an ungated register of one clock arrive together. Leaves drive up to 20
+registers within 60 um, from clkbuf_4, clkbuf_8 and clkbuf_16, and clock wires
+are estimated on met3 and met4.
+
+The SRAM clock pins (clk0 and clk1 of all ten macros) are left off the net
+while the tree is built. Each is then joined to the ungated leaf of the
+clk_core tree that is nearest to it and whose registers sit close to the mean
+register latency, one nanosecond off the mean weighing as much as 2 mm of
+wire. The macros are therefore clocked at the flip-flops' mean arrival, within
+the spread of one leaf. Their address and data registers sit beside the pins
+and their read data is registered at the next rising edge, so both sides of
+every SRAM path see about the same clock.
+
+The clock muxes' test inputs are also left off while the tree is built. Each
+is then joined to the ungated net of the clk_core tree whose latency, plus the
+depth of the mux and of the tree below it in the functional mode, comes
+closest to the mean clk_core register latency. In shift and capture the
+registers of all three trees are then clocked at about the same time, and
+hold repair between the trees only covers their spread. Port budgets count
+from the mean register arrival of their clock on the built tree.
+
 
 Sizing
 ------

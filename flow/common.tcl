@@ -99,14 +99,22 @@ proc read_constraints {mode} {
   }
 }
 
+# Once the tree is built, the port budgets read the registers' clock arrival, so the wires are
+# estimated before the constraints are read.
 proc load_stage {odb mode} {
   global threads dont_use
   set_thread_count $threads
   read_db $odb
   read_libraries
   set_dont_use $dont_use
-  read_constraints $mode
-  set_parasitic_models
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_parasitic_models
+    estimate_parasitics -placement
+    read_constraints $mode
+  } else {
+    read_constraints $mode
+    set_parasitic_models
+  }
 }
 
 proc write_stage {odb} {
@@ -244,4 +252,70 @@ proc split_high_fanout_nets {threshold buffer_master bin_size} {
     incr buffers $index
   }
   puts "Split $split high-fanout nets over $buffers buffers"
+}
+
+# Slews that the resizer leaves
+# repair_design skips drivers that the timer has not levelized, which left Booth select nets of
+# the FFT twiddle multipliers at a 5.7 ns slew. Each driver still over the limit gets its strongest
+# size, and if that is not enough its loads are split over buffers in bins of the die.
+proc repair_stray_slews {limit buffer_master bin_size} {
+  set block [ord::get_db_block]
+  set bin [dbu $bin_size]
+  set resized 0
+  set buffers 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] < 2} continue
+    set pin [sta::find_pin [$driver getName]]
+    if {$pin eq "NULL" || [get_property $pin slew_max] <= $limit} continue
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(CLK|GATE|clk0|clk1)$} [[$iterm getMTerm] getName]]} { set clocked 1 }
+    }
+    if {$clocked} continue
+    incr nets
+
+    # Strongest size of the driver
+    set inst [$driver getInst]
+    if {[regexp {^(.+_)(\d+)$} [[$inst getMaster] getName] -> stem size]} {
+      foreach stronger {8 6 4 2} {
+        if {$stronger <= $size} break
+        if {[[ord::get_db] findMaster $stem$stronger] ne "NULL" && [llength [get_lib_cells -quiet */$stem$stronger]]} {
+          replace_cell [$inst getName] $stem$stronger
+          incr resized
+          break
+        }
+      }
+    }
+    estimate_parasitics -placement
+    if {[get_property $pin slew_max] <= $limit} continue
+
+    # Loads split by bins, one buffer for each bin
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      dict lappend groups [expr {$x / $bin}],[expr {$y / $bin}] [list [string map {\\ ""} [$iterm getName]] $x $y]
+    }
+    set index 0
+    dict for {key sinks} $groups {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach sink $sinks {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+        lappend pins [get_pins [lindex $sink 0]]
+      }
+      set count [llength $sinks]
+      insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects $pin] -load_pins $pins \
+        -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
+        -buffer_name slew_buffer_${nets}_$index -net_name slew_net_${nets}_$index
+      incr index
+      incr buffers
+    }
+  }
+  puts "Stray slews: $nets nets, $resized drivers resized, $buffers buffers"
 }

@@ -12,18 +12,24 @@ SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/views/$(master)_TT_1
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/views/$(master).lef)
 SRAM_GATE_AREA := 0.06
 
+FINAL_VIEWS := $(foreach view,odb gds def lef v sdc,$(BUILD_DIR)/6_final.$(view))
+
 OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 FLOW_ENV := BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=$(FLOW_THREADS)
 # Yosys's ABC hangs with a long TMPDIR
 YOSYS := TMPDIR=/tmp yosys -c
 
-.PHONY: synth synth-ihp synth-fft32 floorplan place congestion check-floorplan test-check-floorplan
+.PHONY: synth synth-ihp synth-fft32 floorplan place cts route final congestion check-floorplan \
+        test-check-floorplan clock-report signoff
 
 synth: $(BUILD_DIR)/1_synth.v
 synth-ihp: build/$(BLOCK)_ihp/1_synth.v
 synth-fft32: $(BUILD_DIR)/fft32/1_synth.v
 floorplan: $(BUILD_DIR)/2_2_pdn.odb
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/reports/3_place_shift_summary.rpt
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(FINAL_VIEWS)
 
 $(BUILD_DIR)/1_synth.v: synth/correlator.tcl $(SKY130_RTL_FILES)
 	mkdir -p $(BUILD_DIR)/logs
@@ -68,6 +74,51 @@ $(BUILD_DIR)/3_place.odb: flow/correlator/place.tcl flow/scan_flops.tcl constrai
 $(BUILD_DIR)/reports/3_place_shift_summary.rpt: flow/check_mode.tcl $(BUILD_DIR)/3_place.odb
 	$(FLOW_ENV) CHECK_STAGE=3_place CHECK_MODE=shift $(OPENROAD) -log $(BUILD_DIR)/logs/3_place_shift.log flow/check_mode.tcl
 
+# Clock trees with functional repair, then hold in each test mode, then the functional mode again
+$(BUILD_DIR)/4_1_cts.odb: flow/correlator/cts.tcl constraints/correlator.sdc $(BUILD_DIR)/3_place.odb
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/4_1_cts.log flow/correlator/cts.tcl
+
+$(BUILD_DIR)/4_2_shift.odb: flow/correlator/repair_mode.tcl $(BUILD_DIR)/4_1_cts.odb
+	$(FLOW_ENV) REPAIR_MODE=shift REPAIR_FROM=4_1_cts REPAIR_STAGE=4_2_shift \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/4_2_shift.log flow/correlator/repair_mode.tcl
+
+$(BUILD_DIR)/4_3_capture.odb: flow/correlator/repair_mode.tcl $(BUILD_DIR)/4_2_shift.odb
+	$(FLOW_ENV) REPAIR_MODE=capture REPAIR_FROM=4_2_shift REPAIR_STAGE=4_3_capture \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/4_3_capture.log flow/correlator/repair_mode.tcl
+
+$(BUILD_DIR)/4_cts.odb: flow/correlator/repair_mode.tcl $(BUILD_DIR)/4_3_capture.odb
+	$(FLOW_ENV) REPAIR_MODE=func REPAIR_FROM=4_3_capture REPAIR_STAGE=4_cts \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log flow/correlator/repair_mode.tcl
+
+# Global route, antennas, detailed route and fill
+$(BUILD_DIR)/5_1_grt.odb: flow/correlator/global_route.tcl $(BUILD_DIR)/4_cts.odb
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt.log flow/correlator/global_route.tcl
+
+$(BUILD_DIR)/5_route.odb: flow/correlator/route.tcl $(BUILD_DIR)/5_1_grt.odb
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log flow/correlator/route.tcl
+
+# Hand-off views: database, DEF, LEF abstract, netlist and constraints, then the GDS
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.lef $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc &: \
+    flow/correlator/final.tcl $(BUILD_DIR)/5_route.odb
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log flow/correlator/final.tcl
+
+$(BUILD_DIR)/6_final.gds: flow/stream_gds.py $(BUILD_DIR)/6_final.def $(SRAM_LEFS)
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$@ \
+	  -rd tech_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -rd top=$(BLOCK) \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEFS))" \
+	  -rd gds_files="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)" \
+	  > $(BUILD_DIR)/logs/6_final_gds.log 2>&1 || { tail $(BUILD_DIR)/logs/6_final_gds.log; rm -f $@; exit 1; }
+
+# Skew and insertion delay per clock and mode on the final database
+CLOCK_STAGE ?= 6_final
+CLOCK_MODES := func shift capture
+
+clock-report: | $(BUILD_DIR)/$(CLOCK_STAGE).odb
+	for mode in $(CLOCK_MODES); do \
+	  $(FLOW_ENV) CLOCK_ODB=$(BUILD_DIR)/$(CLOCK_STAGE).odb CLOCK_MODE=$$mode CLOCK_REPORT=$(BUILD_DIR)/reports/$(CLOCK_STAGE)_clocks_$$mode.rpt \
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/$(CLOCK_STAGE)_clocks_$$mode.log scripts/clock_report.tcl || exit 1; \
+	done
+
 # Global route of the placed block for its overflow per layer; the routes are not kept
 congestion: $(BUILD_DIR)/logs/3_place_congestion.log
 
@@ -75,8 +126,9 @@ $(BUILD_DIR)/logs/3_place_congestion.log: flow/correlator/congestion.tcl $(BUILD
 	$(FLOW_ENV) $(OPENROAD) -log $@.tmp flow/correlator/congestion.tcl
 	mv $@.tmp $@
 
-check-floorplan: $(BUILD_DIR)/3_place.odb
-	$(FLOW_ENV) FLOORPLAN_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+# The checks read whatever database the build holds, so that sign-off never rebuilds it under them
+check-floorplan: | $(BUILD_DIR)/3_place.odb
+	$(FLOW_ENV) FLOORPLAN_ODB=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a macro moved into the keep-out
 test-check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -94,5 +146,21 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/layout_image.py $(SRAM_L
 	echo 'read_db $<; write_def $(BUILD_DIR)/3_place.def' > $(BUILD_DIR)/write_def.tcl
 	$(OPENROAD) $(BUILD_DIR)/write_def.tcl > /dev/null
 	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/3_place.def -rd image=$@ -rd width=800 \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(abspath $(SRAM_LEFS))"
+
+# Full sign-off: every stage to GDS, the project's own checks, then every check of signoff in every
+# mode and corner. It runs for hours, so it stays out of CI.
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+
+signoff: $(FINAL_VIEWS)
+	status=0; \
+	$(SIGNOFF) run signoff/correlator.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) check-floorplan clock-report BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=$(FLOW_THREADS) || status=1; \
+	exit $$status
+
+# Picture of the routed block
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.def flow/route_image.py $(SRAM_LEFS)
+	klayout -zz -r flow/route_image.py -rd def_file=$(BUILD_DIR)/6_final.def -rd image=$@ -rd width=800 \
 	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  $(abspath $(SRAM_LEFS))"

@@ -59,3 +59,207 @@ proc replace_scan_flops {scan_enable_port} {
   return $count
 }
 
+
+# Scan chains stitched by location
+# The scan flip-flops are cut by height into one band a chain. Each band is walked as a serpentine
+# over an even number of strips, starting and ending at the east edge where the scan ports are.
+# A synchronizer's first stage is followed by its own second stage, so that it feeds nothing else
+# and never ends a chain.
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc is_first_sync_stage {inst} {
+  return [regexp {(^|/)stage\[0\](\$|$)} [$inst getName]]
+}
+
+proc flop_output_net {inst} {
+  foreach pin {Q Q_N} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  fail "[$inst getName] drives nothing"
+}
+
+# Second stage of a synchronizer: the flip-flop whose D follows the first stage
+proc sync_partner {first} {
+  foreach iterm [[flop_output_net $first] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+      return [$iterm getInst]
+    }
+  }
+  fail "no second stage found after [$first getName]"
+}
+
+proc serpentine {entries strip_height} {
+  set strip_height [dbu $strip_height]
+  set low [lindex [lsort -integer -index 2 $entries] 0 2]
+  set high [lindex [lsort -integer -index 2 $entries] end 2]
+  set strips [expr {max(2, 2 * round(($high - $low) / (2.0 * $strip_height)))}]
+  set size [expr {max(1.0, double($high - $low + 1) / $strips)}]
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set strip [expr {min($strips - 1, int(($y - $low) / $size))}]
+    set key [expr {$strip % 2 ? $x : -$x}]
+    lappend keyed [list $strip $key $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "no port $name"
+  }
+  return $bterm
+}
+
+proc stitch_scan_chains {chain_count strip_height report} {
+  set block [ord::get_db_block]
+  set flops [scan_flops]
+  set total [llength $flops]
+  if {$total < $chain_count} {
+    fail "$total scan flip-flops for $chain_count chains"
+  }
+
+  # Bands by height, each walked as a serpentine
+  set entries {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend entries [list $inst $x $y]
+  }
+  set entries [lsort -integer -index 2 $entries]
+  set sequence {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    lappend sequence {*}[serpentine [lrange $entries $first $last] $strip_height]
+  }
+
+  # Each synchronizer's second stage right after its first
+  set partners {}
+  foreach inst $sequence {
+    if {[is_first_sync_stage $inst]} {
+      dict set partners $inst [sync_partner $inst]
+    }
+  }
+  set moved [dict values $partners]
+  set paired {}
+  foreach inst $sequence {
+    if {$inst in $moved} continue
+    lappend paired $inst
+    if {[dict exists $partners $inst]} {
+      lappend paired [dict get $partners $inst]
+    }
+  }
+  if {[llength $paired] != $total} {
+    fail "scan ordering lost flip-flops: [llength $paired] of $total"
+  }
+
+  # Ports by height, so that the lowest band takes the lowest scan input
+  set ports {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bterm [port_net $block "scan_in\[$chain\]"]
+    lappend ports [list $chain [lindex [$bterm getFirstPinLocation] 2]]
+  }
+  set port_order {}
+  foreach entry [lsort -integer -index 1 $ports] {
+    lappend port_order [lindex $entry 0]
+  }
+
+  set file [open $report w]
+  puts $file [format "%-5s %-7s %-60s %s" chain length first last]
+  set lengths {}
+  for {set band 0} {$band < $chain_count} {incr band} {
+    set chain [lindex $port_order $band]
+    set first [expr {$band * $total / $chain_count}]
+    set last [expr {($band + 1) * $total / $chain_count - 1}]
+    set members [lrange $paired $first $last]
+    if {[is_first_sync_stage [lindex $members end]]} {
+      fail "chain $chain ends on the synchronizer stage [[lindex $members end] getName]"
+    }
+
+    # Scan input to the head
+    set in_bterm [port_net $block "scan_in\[$chain\]"]
+    set previous [$in_bterm getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $in_bterm connect $previous
+    }
+    foreach inst $members {
+      set scd [$inst findITerm SCD]
+      $scd disconnect
+      $scd connect $previous
+      set previous [flop_output_net $inst]
+    }
+
+    # Tail to the scan output, in place of the tie that the RTL drives it with
+    set out_bterm [port_net $block "scan_out\[$chain\]"]
+    set old [$out_bterm getNet]
+    $out_bterm disconnect
+    $out_bterm connect $previous
+    if {$old ne "NULL"} {
+      remove_dangling_driver $old
+    }
+
+    lappend lengths [llength $members]
+    puts $file [format "%-5d %-7d %-60s %s" $chain [llength $members] \
+      [[lindex $members 0] getName] [[lindex $members end] getName]]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  puts $file "$total flip-flops in $chain_count chains, lengths differ by at most $spread"
+  close $file
+  if {$spread > 1} {
+    fail "scan chains differ by $spread flip-flops"
+  }
+  puts [exec cat $report]
+}
+
+# A net left without loads, with its buffer or tie driver and whatever fed only that driver
+proc remove_dangling_driver {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq ""} {
+      return
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        [lindex [$net getITerms] 0] disconnect
+        odb::dbNet_destroy $net
+        return
+      }
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}

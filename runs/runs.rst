@@ -45,3 +45,12 @@ column.
      - not run
      - 603,206
      - place_trial.rst
+   * - first full pass, scan chains and designed trees
+     - detailed route, antenna rounds
+     - -2.259 (global routes; +0.153 after the tree)
+     - -155.6
+     - -1.479 (global routes)
+     - 197 gcells at SRAM edges, 12 elsewhere
+     - 0 router markers before antenna repair
+     - not recorded
+     - route_first.rst

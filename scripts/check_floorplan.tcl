@@ -202,6 +202,104 @@ foreach bterm [$block getBTerms] {
 result signal_layers [expr {$signal_top_layer eq "met4" && $max_level == $top_level && ![llength $high]}] \
   "routing limit [expr {$max_level > 0 ? [[$tech findRoutingLayer $max_level] getName] : "unset"}] in the database, $signal_top_layer in the flow, [llength $high] pins above met4"
 
+# Scan chains
+# Each chain is traced from its scan input through buffers to scan flip-flop SCD pins, one Q at a
+# time, until it reaches its scan output.
+proc is_buffer {inst} {
+  return [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_\d+$} [[$inst getMaster] getName]]
+}
+
+proc scan_successors {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen $current]} continue
+    dict set seen $current 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  } elseif {[regexp {__(df|dl|edf)[a-z]*_\d+$} $master] && ![string match *dlygate* $master] \
+              && ![string match *dlymetal* $master] && ![string match *dlclkp* $master]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+set lengths {}
+set broken {}
+set sync_ends {}
+set on_chains 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend broken "scan_in\[$chain\] unconnected"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  while 1 {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      lappend broken "chain $chain after $length flops: [llength $next] successors"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} { lappend broken "chain $chain ends on $object" }
+      break
+    }
+    incr length
+    set last $object
+    if {$length > $scan_flops} {
+      lappend broken "chain $chain loops"
+      break
+    }
+    set net "NULL"
+    foreach pin {Q Q_N} {
+      set iterm [$object findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set net [$iterm getNet]; break }
+    }
+    if {$net eq "NULL"} {
+      lappend broken "chain $chain stops at [$object getName]"
+      break
+    }
+  }
+  if {$last ne "" && [regexp {(^|/)stage\[0\](\$|$)} [$last getName]]} {
+    lappend sync_ends [$last getName]
+  }
+  lappend lengths $length
+  incr on_chains $length
+}
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+result scan_chains [expr {$scan_chain_count == 8 && [llength $lengths] == 8 && ![llength $broken] \
+                          && $spread <= 1 && $on_chains == $scan_flops && $scan_flops > 0 \
+                          && ![llength $plain_flops] && ![llength $sync_ends]}] \
+  [format "%d chains of {%s}, %d of %d scan flops, %d plain flops, %d synchronizer ends%s" \
+    [llength $lengths] [join $lengths] $on_chains $scan_flops [llength $plain_flops] [llength $sync_ends] \
+    [expr {[llength $broken] ? ", [lrange $broken 0 2]" : ""}]]
+
 if {$failures} {
   puts "$failures floorplan targets missed"
   exit 1

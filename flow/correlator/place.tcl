@@ -1,4 +1,4 @@
-# Correlator placement: scan flip-flops, global placement, electrical repair, legalization
+# Correlator placement: scan flip-flops and chains, global placement, electrical repair, legalization
 source flow/common.tcl
 source flow/scan_flops.tcl
 source flow/correlator/setup.tcl
@@ -12,6 +12,9 @@ global_connect
 # conb_1 beside some cells breaks npc.2, so tie cells keep a site free on each side.
 set_placement_padding -masters $tie_master -left 1 -right 1
 global_placement -density $place_density
+
+# Chains by location, so that the timing-driven pass sees them
+stitch_scan_chains $scan_chain_count $scan_strip_height $report_dir/3_place_scan_chains.rpt
 split_high_fanout_nets $fanout_threshold $fanout_buffer $fanout_bin
 global_connect
 global_placement -incremental -timing_driven -density $place_density
@@ -37,6 +40,10 @@ estimate_parasitics -placement
 unset_case_analysis $test_controls
 repair_design
 set_case_analysis 0 $test_controls
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  repair_stray_slews $slew_limit $fanout_buffer $stray_slew_bin
+}
 global_connect
 detailed_placement
 optimize_mirroring

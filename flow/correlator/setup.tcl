@@ -76,7 +76,44 @@ set place_density 0.5
 set setup_repair_margin 0.6
 set port_buffer sky130_fd_sc_hd__buf_4
 set scan_enable_port scan_en
+set scan_chain_count 8
+set scan_strip_height 40.0
 set test_mode_port test_mode
 set fanout_threshold 200
 set fanout_buffer sky130_fd_sc_hd__buf_4
 set fanout_bin 100.0
+set slew_limit 0.75
+set stray_slew_bin 120.0
+
+# Clock trees
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+set clock_gate_cluster_size 8
+set clock_gate_cluster_diameter 150
+set clock_ports {clk_core clk_dig clk_fab}
+set clock_muxes {u_clk_dig_mux/u_cell u_clk_fab_mux/u_cell}
+set clock_mux_functional_pin A0
+set clock_mux_test_pin A1
+# One nanosecond off the mean latency weighs as much as this many microns of clock wire.
+set sram_clock_offset_weight 2000.0
+# Setup keeps a margin for the routed wires, and hold one for extracted against estimated wires.
+set cts_setup_margin 0.2
+set hold_margin 0.1
+
+# Routing
+set route_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set antenna_iterations 3
+# Detailed routing starts only from global routes whose timing is this close to met.
+set route_setup_floor -0.2
+set route_hold_floor -0.1
+set route_iterations 40
+set route_congestion_iterations 30
+set gcell_size 6.9
+# The global router leaves about 30 gcells of overflow over u_delay_line0, where clock nets of the
+# sample FIFO cross from the bottom channel; the detailed router is left to take them around.
+set route_overflow_allowed 50
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

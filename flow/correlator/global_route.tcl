@@ -1,0 +1,67 @@
+# Correlator global route and antenna repair
+source flow/common.tcl
+source flow/correlator/setup.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/4_cts.odb func
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# Capacity left to the detailed router
+# The block is large and lightly used, so the global router is held well below the full tracks,
+# which spreads the wires and shortens detailed routing. met4 carries the grid's straps.
+set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Overflow is allowed only in the gcell rows that hold an SRAM's top or bottom edge. The macro takes
+# part of such a row, the router then gives the row no capacity across the macro, and every wire
+# from an edge pin counts as overflow there although the detailed router has the rest of the row
+# free. Overflow anywhere else stops the flow beyond a small allowance for the detailed router.
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
+  -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+set macro_edge_rows {}
+set gcell [dbu $gcell_size]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_edge_rows [expr {[[$inst getBBox] yMax] / $gcell}] [expr {[[$inst getBBox] yMin] / $gcell}]
+  }
+}
+set file [open $report_dir/5_1_grt_congestion.rpt]
+set congestion [read $file]
+close $file
+set edge_overflow 0
+set other_overflow 0
+set other_places {}
+foreach {match overflow y} [regexp -all -inline {overflow:(\d+)\s+bbox = \([\d.]+, ([\d.]+)\)} $congestion] {
+  if {[expr {[dbu $y] / $gcell}] in $macro_edge_rows} {
+    incr edge_overflow $overflow
+  } else {
+    incr other_overflow $overflow
+    lappend other_places $y
+  }
+}
+puts "Global route overflow: $edge_overflow at SRAM edges, $other_overflow elsewhere"
+if {$other_overflow > $route_overflow_allowed} {
+  fail "global route overflow of $other_overflow away from the SRAM edges, at y [lrange $other_places 0 9] um"
+}
+
+# Antennas are repaired on the detailed routes. A repair here reroutes the global routes until no
+# overflow is left, which the SRAM edges never allow: one such reroute ran past 25 minutes.
+check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
+
+# Timing on the global routes
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# A route too far from timing is kept aside for study. ROUTE_TIMING_GATE=0 lets a first pass go on
+# to the layout checks all the same.
+if {$setup_slack < $route_setup_floor || $hold_slack < $route_hold_floor} {
+  set message [format "timing on the global routes too far from met: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+  if {![info exists ::env(ROUTE_TIMING_GATE)] || $::env(ROUTE_TIMING_GATE) ne "0"} {
+    write_db $build_dir/5_1_grt_rejected.odb
+    fail $message
+  }
+  puts "WARNING: $message; going on with ROUTE_TIMING_GATE=0"
+}
+write_stage $build_dir/5_1_grt.odb
