@@ -128,10 +128,14 @@ run (``+test=NAME``) or flow run that covers each one.
        feeding a clk_fab synchronizer can race the later clk_fab tree. No
        mode times it.
      - medium
-     - Open. A capture mode (test_mode 1, scan_en 0, 20 MHz) without the
-       crossing exceptions is to be added to the constraints and repaired for
-       hold at every corner.
-     - planned capture-mode timing run
+     - A capture mode (test_mode 1, scan_en 0, 20 MHz on clk_core) without
+       the crossing exceptions is in the constraints and the sign-off
+       configuration, and the clock-mux test inputs join the clk_core tree at
+       the latency that aligns the three trees. Hold is repaired in func,
+       shift and capture at the fast corner after the tree.
+     - capture hold after the tree in ``runs/route_first.rst`` (+0.100 ns with
+       wires estimated from placement); the routed sign-off run in capture
+       is still to come
    * - C1
      - The locked cell ceiling of 76,000 lets synthesis reach 114,000 cells
        before the size check fails.

@@ -101,6 +101,11 @@ from ``SIGNOFF_MODE``. It is arranged by clock and interface.
      - clk_core 50 ns, reaching the clk_dig and clk_fab trees through the
        clock multiplexers
      - every port at 20% of the test clock
+   * - capture
+     - 1, 0
+     - as in shift, with no crossing exception, since every register is on
+       the test clock
+     - every port at 20% of the test clock
 
 Crossings between the functional clocks are bounded by one core period with
 ``set_max_delay -ignore_clock_latency`` and have their hold check removed with
@@ -136,9 +141,18 @@ stage reads the previous stage's database and writes its own under
    * - power grid
      - ``flow/correlator/pdn.tcl``
      - ``2_2_pdn.odb``
-   * - scan flip-flops, placement, repair
+   * - scan flip-flops, placement, scan stitching, repair
      - ``flow/correlator/place.tcl``
      - ``3_place.odb``
+   * - clock trees, repair in func, shift and capture
+     - ``flow/correlator/cts.tcl``
+     - ``4_cts.odb``
+   * - global route, detailed route, antenna repair
+     - ``flow/correlator/global_route.tcl``, ``flow/correlator/route.tcl``
+     - ``5_route.odb``
+   * - fill, final netlist, DEF, GDS, LEF abstract
+     - ``flow/correlator/final.tcl``
+     - ``6_final.odb``, ``6_final.gds``
 
 The floorplan check (``scripts/check_floorplan.tcl``) holds the placed
 database to the floorplan targets: utilization, outline ratio, keep-out, pin

@@ -377,7 +377,7 @@ bin. For bin k the rotation index and coefficients are
    Y.im = (X.re*s + X.im*c + 8192) >> 14
 
 so Y is X turned by ``+2*pi*index/1024`` radians. The result fits 16 bits
-because |X| is at most 16,380 for a real telescope input and the coefficients
+because the magnitude of X is at most 16,380 for a real telescope input and the coefficients
 have a magnitude of at most 1. The sine table holds a quarter wave of 257 entries and
 the rest follows by symmetry. One complex multiplier serves the four
 telescopes in four of the five cycles of a bin set. A frame always uses the
