@@ -504,7 +504,7 @@ module bridge_tb;
   end
 
   // ---------------------------------------------------------------------
-  // Helpers
+  // Utility tasks
 
   task automatic fabric_cycles(input int count);
     repeat (count) @(posedge clk_fab);
