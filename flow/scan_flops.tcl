@@ -189,6 +189,23 @@ proc stitch_scan_chains {chain_count strip_height report} {
     set first [expr {$band * $total / $chain_count}]
     set last [expr {($band + 1) * $total / $chain_count - 1}]
     set members [lrange $paired $first $last]
+
+    # End on a flip-flop with a reset, so that scan_out is known after reset in the functional mode.
+    # The nearest such flip-flop moves to the tail; synchronizer stages keep their places.
+    if {[[lindex $members end] findITerm RESET_B] eq "NULL"} {
+      for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+        set candidate [lindex $members $index]
+        if {[$candidate findITerm RESET_B] ne "NULL" && ![is_first_sync_stage $candidate]
+            && $candidate ni $moved} {
+          set members [lreplace $members $index $index]
+          lappend members $candidate
+          break
+        }
+      }
+      if {[[lindex $members end] findITerm RESET_B] eq "NULL"} {
+        fail "chain $chain has no flip-flop with a reset to end on"
+      }
+    }
     if {[is_first_sync_stage [lindex $members end]]} {
       fail "chain $chain ends on the synchronizer stage [[lindex $members end] getName]"
     }
