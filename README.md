@@ -64,9 +64,10 @@ Open:
   Booth rows), and global routing leaves overflow in the gcell rows at the SRAM
   edges. No full `signoff run` has finished, so routed timing with extracted
   parasitics, DRC, LVS, power and IR drop are unmeasured.
-- Seven of the eight scan chains end on a flip-flop without reset, so
-  `scan_out` is unknown after reset in the functional mode (found by
-  `make reset-xcheck` on the stitched netlist).
+- `make reset-xcheck` on the first stitched netlist found `scan_out` unknown
+  after reset, because seven chains ended on flip-flops without reset. The
+  stitching now ends every chain on a resettable flip-flop (commit `f4b9c2f`),
+  but reset-xcheck has not been rerun on the new stitched netlist.
 - RTL freeze is not declared, so the outline is provisional.
 - The project scripts `make scan-check`, `make reset-xcheck` and
   `make ihp-compare` run and fail on their bad inputs. On the synthesized
