@@ -21,22 +21,22 @@ routed wires, and its first full sign-off run had not finished at this commit
 
 ## Targets and results
 
-The figures come from commit `cd2393e` (the placement in a clean checkout, as
+The figures come from commit `f4b9c2f` (the placement in a clean checkout, as
 CI builds it) unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, scan flops | >= 0 ns at 12.5 ns | +0.504 ns after placement, ideal clocks; -2.26 ns on the global routes | CI placement; `runs/route_first.rst` |
-| Hold, ff_n40C_1v95, 50 ps uncertainty, func, shift and capture | >= 0 ns | -0.223 ns after placement (ideal clocks, repaired after the tree); +0.100 ns after the tree; -1.48 ns on the global routes | CI placement; `runs/route_first.rst` |
+| clk_core setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, scan flops | >= 0 ns at 12.5 ns | +0.616 ns after placement, ideal clocks; -2.26 ns on the global routes of the first full pass | CI placement; `runs/route_first.rst` |
+| Hold, ff_n40C_1v95, 50 ps uncertainty, func, shift and capture | >= 0 ns | -0.226 ns after placement (ideal clocks, repaired after the tree); +0.100 ns after the tree and -1.48 ns on the global routes of the first full pass | CI placement; `runs/route_first.rst` |
 | Sustained throughput | 5.0 core cycles per bin set | 5.00 | bench `+test=workload` |
 | Bench against the reference model | every run passes | 12 of 12 runs pass | `signoff --only bench` |
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | `signoff --only coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 23 of 30 (open), control passed | `signoff --only mutants`; `signoff/pending` |
 | IHP reference: same RTL on SG13G2, bench | synthesizes with nothing unmapped but the macros; bench passes | 76,135 cells; 12 of 12 runs pass, size passes | `signoff run signoff/correlator_ihp.toml --only lock,design,bench,size` |
 | IHP and sky130 netlists give equal spectra | bit-identical | 1,072 of 1,072 workload words equal (synthesized netlists) | `make ihp-compare` |
-| Cell count | about 38,000 placed | 35,418 synthesized (ten macros included), 39,415 placed besides taps | CI synthesis and placement |
+| Cell count | about 38,000 placed | 35,418 synthesized (ten macros included), 39,446 placed besides taps | CI synthesis and placement |
 | Outline | 1.5:1, 46% utilization | 2974.32 x 1982.88 um, 45.9% planned, 47.2% placed | `make check-floorplan` |
-| Scan | eight chains, balanced within one flip-flop | 8 chains of 1,392 and 1,393, all 11,138 flip-flops, none ending on a synchronizer | `make check-floorplan` |
+| Scan | eight chains, balanced within one flip-flop | 8 chains of 1,392 and 1,393, all 11,138 flip-flops, each ending on a resettable flip-flop, none on a synchronizer | `make check-floorplan` |
 | Keep-out | lower-right square, a quarter of the height | 495.72 um, no cells or rows, routing blockages li1 to met3 | `make check-floorplan` |
 | Pin sides | samples west, AHB and tick north | all ports on their sides | `make check-floorplan` |
 | Early sign-off (constraints and taps) | pass | SIGNOFF PARTIAL, every judged check passes | `make early` |
