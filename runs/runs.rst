@@ -54,3 +54,12 @@ column.
      - 0 router markers before antenna repair
      - not recorded
      - route_first.rst
+   * - clean placement of f4b9c2f, chains ending on resettable flip-flops
+     - placement
+     - +0.616
+     - 0
+     - -0.226 (before the tree)
+     - not run
+     - not run
+     - not recorded
+     - README (CI placement)
