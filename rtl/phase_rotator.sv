@@ -202,7 +202,17 @@ module phase_rotator #(
   logic [1:0]  multiply_telescope_stage [2];
 
   assign multiply_active = |timing[8:5];
-  assign multiply_telescope = telescope_of(timing[8:5]);
+
+  // The operand select is decoded a cycle ahead, so that the select reaches the
+  // Booth rows straight from a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_telescope <= '0;
+    end else begin
+      multiply_telescope <= telescope_of(timing[7:4]);
+    end
+  end
+
   assign spectrum_re = split_re[multiply_telescope];
   assign spectrum_im = split_im[multiply_telescope];
 
@@ -223,7 +233,7 @@ module phase_rotator #(
   end
 
   // Y.re = X.re c - X.im s and Y.im = X.re s + X.im c, rounded and shifted by 14
-  product_sum #(.ADDEND(ROUNDING), .SHIFT(14), .BITS(16)) u_real (
+  product_sum #(.ADDEND(ROUNDING), .SHIFT(14), .BITS(16), .EARLY_ROWS(1'b1)) u_real (
     .clk(clk),
     .test_enable(test_enable),
     .load({multiply_valid, multiply_active}),
@@ -236,7 +246,7 @@ module phase_rotator #(
     .sum(rotated_re)
   );
 
-  product_sum #(.ADDEND(ROUNDING), .SHIFT(14), .BITS(16)) u_imaginary (
+  product_sum #(.ADDEND(ROUNDING), .SHIFT(14), .BITS(16), .EARLY_ROWS(1'b1)) u_imaginary (
     .clk(clk),
     .test_enable(test_enable),
     .load({multiply_valid, multiply_active}),

@@ -1,14 +1,16 @@
 // Sum of two signed 16x16 products, +-a*b +-c*d + ADDEND, in three register stages.
 // Both multipliers are radix-4 Booth arrays whose sixteen rows share one
-// carry-save tree: four rows are registered after the first stage, two after the
-// second, and the third stage is the single carry-propagate add, of which only
-// bits SHIFT to SHIFT+BITS-1 are kept. A negate input flips the sign of every
+// carry-save tree: four rows (six with EARLY_ROWS, for operands that arrive
+// late) are registered after the first stage, two after the second, and the
+// third stage is the single carry-propagate add, of which only bits SHIFT to
+// SHIFT+BITS-1 are kept. A negate input flips the sign of every
 // Booth digit of its product, and ADDEND rides in the constant row (it must
 // leave bits 14 and 15 clear).
 module product_sum #(
   parameter logic [32:0] ADDEND = 33'd0,
   parameter int          SHIFT = 0,
-  parameter int          BITS = 33
+  parameter int          BITS = 33,
+  parameter bit          EARLY_ROWS = 1'b0
 ) (
   input  logic            clk,
   input  logic            test_enable,
@@ -121,8 +123,6 @@ module product_sum #(
   assign {level3[3], level3[2]} = compress(level2[3], level2[4], level2[5]);
   assign level3[4] = level2[6];
   assign level3[5] = level2[7];
-  assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
-  assign {level4[3], level4[2]} = compress(level3[3], level3[4], level3[5]);
 
   clock_gate u_stage1_gate (
     .clk(clk),
@@ -131,11 +131,27 @@ module product_sum #(
     .gated_clk(stage1_clock)
   );
 
-  always_ff @(posedge stage1_clock) begin
-    stage1_rows[0] <= level4[0];
-    stage1_rows[1] <= level4[1];
-    stage1_rows[2] <= level4[2];
-    stage1_rows[3] <= level4[3];
+  if (EARLY_ROWS) begin : g_six_rows
+    row_t stage1_six [6];
+
+    always_ff @(posedge stage1_clock) begin
+      stage1_six <= level3;
+    end
+
+    // Six rows to two
+    assign {level4[1], level4[0]} = compress(stage1_six[0], stage1_six[1], stage1_six[2]);
+    assign {level4[3], level4[2]} = compress(stage1_six[3], stage1_six[4], stage1_six[5]);
+    assign stage1_rows = level4;
+  end else begin : g_four_rows
+    assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+    assign {level4[3], level4[2]} = compress(level3[3], level3[4], level3[5]);
+
+    always_ff @(posedge stage1_clock) begin
+      stage1_rows[0] <= level4[0];
+      stage1_rows[1] <= level4[1];
+      stage1_rows[2] <= level4[2];
+      stage1_rows[3] <= level4[3];
+    end
   end
 
   // Four rows to two

@@ -1,7 +1,8 @@
 // Window buffer: three hop slots of delayed words, read one pair at a time
 //
 // Each word register has its own clock gate, so a write costs one gate and no
-// hold multiplexers. The read selects the pair's 16 bits in two registered
+// hold multiplexers. Writes are registered once on entry, so that every gate's
+// enable is a short decode of flip-flops. The read selects the pair's 16 bits in two registered
 // steps (word within each slot, then the slot). A position that the hop never
 // received reads as mid-scale, which is zero after the offset.
 module window_buffer #(
@@ -55,6 +56,26 @@ module window_buffer #(
     slot_present <= read_present;
   end
 
+  // Write, one cycle after the request
+  logic                            write_pending;
+  logic [2:0]                      write_slot_hot;
+  logic [$clog2(FFT_POINTS/2)-1:0] write_index_held;
+  logic [31:0]                     write_data_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_slot_hot <= {write_slot == 2'd2, write_slot == 2'd1, write_slot == 2'd0};
+    write_index_held <= write_index;
+    write_data_held <= write_data;
+  end
+
   for (genvar s = 0; s < 3; s++) begin : g_slot
     wire  [32*HOP-1:0] words;
     logic [15:0]       pair_word;
@@ -65,7 +86,7 @@ module window_buffer #(
       logic        word_clock;
       logic [31:0] word;
 
-      assign word_enable = write_enable && (write_slot == 2'(s)) && (write_index == k);
+      assign word_enable = write_pending && write_slot_hot[s] && (write_index_held == k);
 
       clock_gate u_word_gate (
         .clk(clk),
@@ -75,7 +96,7 @@ module window_buffer #(
       );
 
       always_ff @(posedge word_clock) begin
-        word <= write_data;
+        word <= write_data_held;
       end
 
       assign words[32*k +: 32] = word;
