@@ -187,7 +187,9 @@ proc port_names {patterns} {
   return $names
 }
 
-set west_low_top [expr {$delay_y + $delay_height}]
+# The digitizer pins stay beside the bottom channel, where the capture logic sits. Spread up the
+# whole delay-line row, their wires overflowed the channel west of u_delay_line0.
+set west_low_top [expr {$delay_y + $digitizer_pin_reach}]
 set middle [expr {$die_height / 2.0}]
 set host_right [expr {$accumulator_x - $macro_channel}]
 set east_bottom [expr {$keepout_side + $macro_edge_channel}]

@@ -19,6 +19,21 @@ foreach {layer adjustment} $route_layer_adjustments {
 # free. Overflow anywhere else stops the flow beyond a small allowance for the detailed router.
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+
+# Repair on the global routes
+# Placement-estimated wires miss the detours around the macros by up to a nanosecond, so slews,
+# setup and hold are repaired again on the routed parasitics and only the changed nets rerouted.
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt_unrepaired
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp -setup_margin $grt_setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+global_connect
+detailed_placement
+require_legal_placement 5_1_grt
+global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
+  -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 set macro_edge_rows {}
 set gcell [dbu $gcell_size]
 foreach inst [[ord::get_db_block] getInsts] {

@@ -55,6 +55,7 @@ set pin_layer_vertical met2
 
 # Pins by side, as patterns of port names
 set pins_west_low {dig_data* dig_valid* clk_dig rst_dig_n}
+set digitizer_pin_reach 60.0
 set pins_west_middle {clk_core rst_core_n}
 set pins_north {ahb_* clk_fab irq_done tick}
 set pins_east {test_mode scan_en scan_in* scan_out*}
@@ -103,7 +104,8 @@ set cts_setup_margin 0.2
 set hold_margin 0.1
 
 # Routing
-set route_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set grt_setup_margin 0.1
+set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set antenna_iterations 3
