@@ -319,3 +319,44 @@ proc repair_stray_slews {limit buffer_master bin_size} {
   }
   puts "Stray slews: $nets nets, $resized drivers resized, $buffers buffers"
 }
+
+# Clock-pin slews
+# The tree builder hangs some registers straight off upper-level nets and leaves gated branches
+# of a few spread-out registers on one buffer, so a few hundred clock pins see a slew over the
+# 150 ps that sign-off allows at typical. Each clock pin over the limit (at the slow corner) moves
+# behind a new clock buffer in its bin of the die, placed at the pins' centroid.
+proc repair_clock_slews {limit buffer_master bin_size tag} {
+  set block [ord::get_db_block]
+  set bin [dbu $bin_size]
+  set groups {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^(CLK|clk0|clk1)$} [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+      set pin [get_pins -quiet [string map {\\ ""} [$iterm getName]]]
+      if {$pin eq "" || [get_property $pin slew_max] <= $limit} continue
+      lassign [$iterm getAvgXY] found x y
+      dict lappend groups [list [$net getName] [expr {$x / $bin}] [expr {$y / $bin}]] [list $pin $x $y $iterm]
+    }
+  }
+  set index 0
+  dict for {key sinks} $groups {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach sink $sinks {
+      lappend pins [lindex $sink 0]
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set count [llength $sinks]
+    insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
+      -buffer_name clock_slew_${tag}_$index -net_name clock_slew_net_${tag}_$index
+    [[lindex $sinks 0 3] getNet] setSigType CLOCK
+    incr index
+  }
+  puts "Clock-pin slews over $limit ns: [dict size $groups] groups, $index buffers ($tag)"
+  return $index
+}

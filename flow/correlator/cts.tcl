@@ -175,6 +175,12 @@ foreach entry [concat $sram_clock_pins $mux_test_pins] {
   }
 }
 
+# Clock-pin slews, in two rounds since a bin's new buffer can carry too many pins
+estimate_parasitics -placement
+repair_clock_slews $clock_slew_limit $clock_slew_buffer $clock_slew_bin cts
+estimate_parasitics -placement
+repair_clock_slews $clock_slew_limit $clock_slew_buffer $clock_slew_bin cts_second
+
 # Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -21,19 +21,28 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
   -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 
 # Repair on the global routes
-# Placement-estimated wires miss the detours around the macros by up to a nanosecond, so slews,
-# setup and hold are repaired again on the routed parasitics and only the changed nets rerouted.
+# Placement-estimated wires miss the detours around the macros by up to a nanosecond, so clock
+# slews, slews, setup and hold are repaired again on the routed parasitics and the changed nets
+# rerouted. The resizer estimates its new nets from placement, and their routes took 0.5 ns of
+# setup back in a trial, so a second round repairs on those routes.
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_unrepaired
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp -setup_margin $grt_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-global_connect
+# insert_buffer legalizes a buffer before a single load through the detailed placer, which
+# crashes (pointOffMacro) unless it has run once in this session.
 detailed_placement
+repair_clock_slews $clock_slew_limit $clock_slew_buffer $clock_slew_bin grt
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -skip_last_gasp -setup_margin $grt_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  global_route -start_incremental -allow_congestion
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+}
 require_legal_placement 5_1_grt
-global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
-  -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 set macro_edge_rows {}
 set gcell [dbu $gcell_size]
 foreach inst [[ord::get_db_block] getInsts] {

@@ -101,6 +101,10 @@ set clock_mux_test_pin A1
 set sram_clock_offset_weight 2000.0
 # Setup keeps a margin for the routed wires, and hold one for extracted against estimated wires.
 set cts_setup_margin 0.2
+# Sign-off allows 150 ps at typical on every clock pin, about 0.3 ns at the slow corner.
+set clock_slew_limit 0.25
+set clock_slew_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_slew_bin 80.0
 set hold_margin 0.1
 
 # Routing
