@@ -650,6 +650,13 @@ registers of all three trees are then clocked at about the same time, and
 hold repair between the trees only covers their spread. Port budgets count
 from the mean register arrival of their clock on the built tree.
 
+Every clock pin must see at most 150 ps of slew at the typical corner. The tree
+builder leaves some registers on upper-level nets and some gated branches of a
+few spread-out registers on one buffer, so after the tree, and again on the
+global routes, each clock pin over 0.25 ns at the slow corner is moved behind a
+clkbuf_8 at the centroid of such pins in its 80 um bin of the die. This adds
+one buffer delay to those pins, which timing repair then absorbs.
+
 
 Sizing
 ------
