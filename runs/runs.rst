@@ -63,3 +63,30 @@ column.
      - not run
      - not recorded
      - README (CI placement)
+   * - rebuild of e107a15
+     - global route (stopped)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 211 gcells at SRAM edges, 68 west of u_delay_line0
+     - not run
+     - not recorded
+     - route_second.rst
+   * - rebuild of 2fa05d8, registered rotator select and window writes
+     - global route (stopped, GRT-0232 in repair)
+     - -1.162 (global routes; +0.211 after the tree)
+     - -18.7
+     - -0.825 (global routes)
+     - 96 gcells, all at SRAM top edges
+     - not run
+     - not recorded
+     - route_second.rst
+   * - rebuild of 080550f, clock-pin slew buffers, repair on global routes
+     - global route repair (running)
+     - -1.337 (global routes before repair; +0.211 after the tree)
+     - -25.1
+     - -1.217 (global routes before repair)
+     - 124 gcells, 123 at SRAM top edges
+     - not run
+     - not recorded
+     - route_second.rst
