@@ -1,8 +1,9 @@
 Second pass: rebuilds of e107a15, 2fa05d8 and 080550f
 =====================================================
 
-This records the session's rebuilds toward the first complete sign-off run. None of them reached
-detailed routing before this record was written, so no sign-off run has finished yet. Each
+This records the session's rebuilds toward the first complete sign-off run. The last one met timing on its
+global routes and was in detailed routing when this record was written, so no sign-off run has
+finished yet. Each
 rebuild ran from synthesis in a clean build folder with 8 threads and ``ROUTE_TIMING_GATE=0``.
 
 Rebuild of e107a15: overflow beside u_delay_line0
@@ -71,15 +72,28 @@ the tree and once on the global routes. On the 4_cts database of 2fa05d8 this to
 and every clock pin then read 112 ps or less at typical, while setup went from +0.22 to +0.21 ns
 and hold from +0.10 to -0.11 ns before the repair that follows.
 
-Rebuild of 080550f, still running
----------------------------------
+Rebuild of 080550f: timing met on the global routes
+----------------------------------------------------
 
 With the slew buffers (308 and 179 after the tree, 32 on the global routes), the tree stage ends
-at +0.211 ns setup and +0.100 ns hold on placement estimates. Its global routes read -1.337 ns
-setup and -1.217 ns hold before repair, and the overflow is 124 gcells, 123 of them in the rows
-of SRAM top edges. The repair rounds, detailed routing, antenna repair, the GDS and
-``signoff run`` had not finished when this record was written. ``place_080550f.png`` is its
-placement.
+at +0.211 ns setup and +0.100 ns hold on placement estimates. The two rounds of repair and
+reroute then close timing on the global routes, in func at the slow (setup) and fast (hold)
+corners::
+
+    setup worst slack 0.068 ns, total negative slack 0.000 ns
+    hold worst slack 0.077 ns, total negative slack 0.000 ns
+    Global route overflow: 157 at SRAM edges, 0 elsewhere
+
+=============================  ==========  ==========
+080550f                        Setup (ns)  Hold (ns)
+=============================  ==========  ==========
+After the tree (4_cts)         +0.211      +0.100
+Global routes, before repair   -1.337      -1.217
+Global routes, two rounds      +0.068      +0.077
+=============================  ==========  ==========
+
+Detailed routing, antenna repair, the GDS and ``signoff run`` had not finished when this record
+was written. ``place_080550f.png`` is its placement.
 
 Not yet run or checked
 ----------------------

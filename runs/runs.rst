@@ -82,11 +82,11 @@ column.
      - not recorded
      - route_second.rst
    * - rebuild of 080550f, clock-pin slew buffers, repair on global routes
-     - global route repair (running)
-     - -1.337 (global routes before repair; +0.211 after the tree)
-     - -25.1
-     - -1.217 (global routes before repair)
-     - 124 gcells, 123 at SRAM top edges
+     - detailed route (running)
+     - +0.068 (global routes after two repair rounds; -1.337 before)
+     - 0
+     - +0.077 (global routes after repair; -1.217 before)
+     - 157 gcells, all at SRAM edges
      - not run
      - not recorded
      - route_second.rst

@@ -17,7 +17,8 @@ The block is **not signed off**. It is placed and closes timing after the
 clock tree on placement estimates. No full sign-off run has finished yet: the
 rebuilds of this pass (`runs/route_second.rst`) fixed the overflow beside the
 delay lines, the clock-pin slew and two routed setup paths in the RTL, and the
-latest rebuild was still in detailed routing at this commit.
+latest rebuild met timing on its global routes and was still in detailed
+routing at this commit.
 
 ## Targets and results
 
@@ -26,8 +27,8 @@ CI builds it) unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, scan flops | >= 0 ns at 12.5 ns | +0.395 ns after placement, ideal clocks; +0.211 ns after the tree and -1.337 ns on the global routes before repair (rebuild of `080550f`) | CI placement; `runs/route_second.rst` |
-| Hold, ff_n40C_1v95, 50 ps uncertainty, func, shift and capture | >= 0 ns | -0.266 ns after placement (ideal clocks, repaired after the tree); +0.100 ns after the tree and -1.217 ns on the global routes before repair (rebuild of `080550f`) | CI placement; `runs/route_second.rst` |
+| clk_core setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, scan flops | >= 0 ns at 12.5 ns | +0.395 ns after placement, ideal clocks; +0.211 ns after the tree and +0.068 ns on the global routes after repair (rebuild of `080550f`) | CI placement; `runs/route_second.rst` |
+| Hold, ff_n40C_1v95, 50 ps uncertainty, func, shift and capture | >= 0 ns | -0.266 ns after placement (ideal clocks, repaired after the tree); +0.100 ns after the tree and +0.077 ns on the global routes after repair (rebuild of `080550f`, func) | CI placement; `runs/route_second.rst` |
 | Sustained throughput | 5.0 core cycles per bin set | 5.00 | bench `+test=workload` |
 | Bench against the reference model | every run passes | 12 of 12 runs pass | `signoff --only bench` |
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | `signoff --only coverage` |
@@ -58,11 +59,12 @@ Open:
 - No full `signoff run` has finished, so routed timing with extracted
   parasitics, DRC, LVS, antennas, power and IR drop are unmeasured. The
   rebuild of `080550f` was in detailed routing at this commit; its global
-  routes read -1.337 ns setup and -1.217 ns hold before the two repair rounds
-  (`runs/route_second.rst`). The repair on global routes was tried once on the
-  previous rebuild and left -0.39 ns setup after the reroute.
+  routes met timing in func after two rounds of repair and reroute (+0.068 ns
+  setup, +0.077 ns hold, from -1.337 and -1.217 ns before repair;
+  `runs/route_second.rst`). Shift and capture were not repaired or read on
+  the global routes.
 - Global routing leaves overflow in the gcell rows of the SRAM top edges
-  (123 gcells in `080550f`), where the router counts every wire from a north
+  (157 gcells in `080550f`, none elsewhere), where the router counts every wire from a north
   edge pin as overflow. The flow allows it there and nowhere else; raising the
   macros by 0.5 um did not remove it. The previous pass's detailed route of
   such global routes ended with no router markers.
