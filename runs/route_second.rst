@@ -92,8 +92,10 @@ Global routes, before repair   -1.337      -1.217
 Global routes, two rounds      +0.068      +0.077
 =============================  ==========  ==========
 
-Detailed routing, antenna repair, the GDS and ``signoff run`` had not finished when this record
-was written. ``place_080550f.png`` is its placement.
+The detailed router (8 threads, met1 to met4) went from 26,382 violations after the first
+iteration to 8,514 after the second, about as fast as the previous pass's route, which ended with
+none. Its later iterations, antenna repair, the GDS and ``signoff run`` had not finished when this
+record was written. ``place_080550f.png`` is its placement.
 
 Not yet run or checked
 ----------------------
