@@ -1,5 +1,5 @@
-# Floorplan targets of the correlator, held against a placed database and the flow's settings.
-# Usage: FLOORPLAN_ODB=build/correlator/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# Floorplan targets of the correlator, held against any stage's database and the flow's settings.
+# Usage: FLOORPLAN_ODB=build/correlator/6_final.odb FLOORPLAN_ROUTED=1 openroad -exit -no_init scripts/check_floorplan.tcl
 source flow/correlator/setup.tcl
 
 set failures 0
@@ -7,6 +7,12 @@ proc result {item passed detail} {
   global failures
   if {!$passed} { incr failures }
   puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
+}
+
+# A few names out of a list, for the detail of a line
+proc some {names {count 3}} {
+  if {![llength $names]} { return "" }
+  return " ([join [lrange $names 0 [expr {$count - 1}]] {, }])"
 }
 
 proc um {dbu} {
@@ -48,43 +54,163 @@ set keepout_in_core [expr {max(0.0, $core_right - max($core_left, $keepout_left)
                            * max(0.0, min($core_top, $keepout_top) - $core_bottom)}]
 
 # Areas
+# Fill and decap cells are told by name as well as by LEF class, because the kit's decap cells are
+# class CORE and sky130_ef_sc_hd__decap_12 is class BLOCK.
+proc is_filler {master} {
+  return [expr {[$master getType] eq "CORE_SPACER" || [regexp {__(fill|decap|lpflow_decapkapwr)_\d+$} [$master getName]]}]
+}
+
 set macros {}
 set macro_area 0.0
 set cell_area 0.0
 set tap_area 0.0
+set filler_area 0.0
 foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[is_filler $master]} {
+    set filler_area [expr {$filler_area + $area}]
+  } elseif {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
-  } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+  } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set usable [expr {[um [$core dx]] * [um [$core dy]] - $keepout_in_core}]
 
+# Routing state
+# A database with global routes or any detailed wire is judged as routed, and so is every database
+# when FLOORPLAN_ROUTED is 1. Signal nets of two or more pins without a detailed wire then fail the
+# items that read wires, so that a global-route database never passes them.
+set tech [ord::get_db_tech]
+set met4_level [[$tech findLayer met4] getRoutingLevel]
+set signal_nets 0
+set wired_nets 0
+set guided_nets 0
+set unwired_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    incr wired_nets
+  } elseif {[llength [$net getGuides]]} {
+    incr guided_nets
+  }
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  incr signal_nets
+  if {[$net getWire] eq "NULL"} { lappend unwired_nets [$net getName] }
+}
+set routed [expr {$wired_nets > 0 || $guided_nets > 0
+                  || ([info exists ::env(FLOORPLAN_ROUTED)] && $::env(FLOORPLAN_ROUTED) eq "1")}]
+set wires_missing [expr {$routed && [llength $unwired_nets]}]
+if {!$routed} {
+  set routing_state "no routes yet"
+} elseif {$wires_missing} {
+  set routing_state [format "%d of %d signal nets without detailed wires%s" \
+    [llength $unwired_nets] $signal_nets [some $unwired_nets 2]]
+} else {
+  set routing_state "$signal_nets signal nets routed"
+}
+puts "Routing state: $routing_state"
+
+# Wire shapes
+# Each shape of a signal wire is held against the keep-out below met4 and against the signal layers.
+# A via counts on both of its layers.
+proc shape_levels {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} { set via [$shape getVia] }
+    return [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+  }
+  set level [[$shape getTechLayer] getRoutingLevel]
+  return [list $level $level]
+}
+
+set keepout_signal_shapes 0
+set keepout_signal_nets {}
+set high_shapes 0
+set high_nets {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      lassign [shape_levels $shape] bottom top
+      if {$top > $met4_level} {
+        incr high_shapes
+        if {[$net getName] ni $high_nets} { lappend high_nets [$net getName] }
+      }
+      if {$bottom < $met4_level && [overlaps $shape $keepout_left $keepout_bottom $keepout_right $keepout_top]} {
+        incr keepout_signal_shapes
+        if {[$net getName] ni $keepout_signal_nets} { lappend keepout_signal_nets [$net getName] }
+      }
+    }
+  }
+}
+
+# Special wires of the grid, on every stage
+set keepout_special_shapes 0
+set keepout_special_layers {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      if {[$layer getRoutingLevel] < $met4_level
+          && [overlaps $box $keepout_left $keepout_bottom $keepout_right $keepout_top]} {
+        incr keepout_special_shapes
+        if {[$layer getName] ni $keepout_special_layers} { lappend keepout_special_layers [$layer getName] }
+      }
+    }
+  }
+}
+
 # Utilization
+# The outline is sized for 46% on the routed block, and a figure that rounds to 46% meets it. Before
+# routing the outline is provisional, so the placed figure keeps the two points of the sizing record.
+set measured [expr {($cell_area + $tap_area + $macro_area) / $usable}]
+if {$routed} {
+  set utilization_met [expr {round(1000.0 * $measured) >= 455 && round(1000.0 * $measured) < 465}]
+  set utilization_rule "routed, target 46% rounded"
+} else {
+  set utilization_met [expr {$measured <= $target_utilization + 0.02}]
+  set utilization_rule "before routing, at most 48%"
+}
+result utilization [expr {$utilization_met && $target_utilization == 0.46}] \
+  [format "%.2f%% %s: cells %.0f um2, taps %.0f, macros %.0f, over %.0f um2 (fill and decap %.0f um2 not counted)" \
+    [expr {100 * $measured}] $utilization_rule $cell_area $tap_area $macro_area $usable $filler_area]
+
 set synthesized [odb::dbDoubleProperty_find $block floorplan_cell_area]
 set allowance [odb::dbDoubleProperty_find $block floorplan_growth_allowance]
 if {$synthesized eq "NULL" || $allowance eq "NULL"} {
-  result utilization 0 "the database carries no sizing record from the floorplan stage"
+  result utilization_plan 0 "the database carries no sizing record from the floorplan stage"
 } else {
   set planned [expr {((1.0 + [$allowance getValue]) * [$synthesized getValue] + $tap_area + $macro_area) / $usable}]
-  set placed [expr {($cell_area + $tap_area + $macro_area) / $usable}]
-  result utilization [expr {abs($planned - $target_utilization) <= 0.02 && $target_utilization == 0.46}] \
-    [format "%.1f%% planned (synthesized cells %.0f um2 plus %.0f%%, taps %.0f, macros %.0f, over %.0f um2)" \
-      [expr {100 * $planned}] [$synthesized getValue] [expr {100 * [$allowance getValue]}] $tap_area $macro_area $usable]
-  result placed_utilization [expr {$placed <= $target_utilization + 0.02}] \
-    [format "%.1f%% placed before the clock tree" [expr {100 * $placed}]]
+  result utilization_plan [expr {abs($planned - $target_utilization) <= 0.02}] \
+    [format "%.1f%% planned (synthesized cells %.0f um2 plus %.0f%%, taps %.0f, macros %.0f)" \
+      [expr {100 * $planned}] [$synthesized getValue] [expr {100 * [$allowance getValue]}] $tap_area $macro_area]
 }
 
 # Outline
+# The floorplan snaps the die to whole rows (2.72 um) and sites, which moves the ratio by at most
+# 0.002 at this height, so 0.005 takes in the snapping and no real error.
 set ratio [expr {$die_width / $die_height}]
-result outline [expr {abs($ratio - 1.5) <= 0.01 && $aspect_ratio == 1.5}] \
-  [format "%.2f x %.2f um, ratio %.4f" $die_width $die_height $ratio]
+result outline [expr {abs($ratio - 1.5) <= 0.005 && $aspect_ratio == 1.5}] \
+  [format "%.2f x %.2f um, ratio %.4f, 1.5 within 0.005" $die_width $die_height $ratio]
 
 # Keep-out
 set blocked 0
@@ -116,9 +242,11 @@ foreach layer_name {li1 met1 met2 met3} {
   }
   if {!$found} { lappend unblocked $layer_name }
 }
-result keepout [expr {$blocked && ![llength $intruders] && !$rows && ![llength $unblocked] && $keepout_fraction == 0.25}] \
-  [format "%.2f um square: placement blockage %s, %d cells %s, %d rows, routing unblocked on {%s}" \
-    $keepout_side [expr {$blocked ? "present" : "missing"}] [llength $intruders] [lrange $intruders 0 2] $rows [join $unblocked]]
+result keepout [expr {$blocked && ![llength $intruders] && !$rows && ![llength $unblocked] && $keepout_fraction == 0.25
+                       && !$keepout_special_shapes && !$keepout_signal_shapes && !$wires_missing}] \
+  [format "%.2f um square: placement blockage %s, %d cells%s, %d rows, routing unblocked on {%s}, %d grid shapes below met4%s, %d signal shapes below met4%s, %s" \
+    $keepout_side [expr {$blocked ? "present" : "missing"}] [llength $intruders] [some $intruders] $rows [join $unblocked] \
+    $keepout_special_shapes [some $keepout_special_layers] $keepout_signal_shapes [some $keepout_signal_nets] $routing_state]
 
 # Pin sides
 proc pin_side {bterm} {
@@ -186,21 +314,21 @@ result macro_spacing [expr {$closest >= 50.0 && $macro_channel >= 50.0 && $macro
   [format "closest %.2f um, %s" $closest $closest_pair]
 
 # Signal layers
-# Wires are judged after routing; here the database's routing limit and the pins are.
-set tech [ord::get_db_tech]
-set top_level [[$tech findLayer met4] getRoutingLevel]
 set max_level [$block getMaxRoutingLayer]
-set high {}
+set high_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend high [$bterm getName] }
+      if {[[$box getTechLayer] getRoutingLevel] > $met4_level} { lappend high_pins [$bterm getName] }
     }
   }
 }
-result signal_layers [expr {$signal_top_layer eq "met4" && $max_level == $top_level && ![llength $high]}] \
-  "routing limit [expr {$max_level > 0 ? [[$tech findRoutingLayer $max_level] getName] : "unset"}] in the database, $signal_top_layer in the flow, [llength $high] pins above met4"
+result signal_layers [expr {$signal_top_layer eq "met4" && $max_level == $met4_level && ![llength $high_pins]
+                            && !$high_shapes && !$wires_missing}] \
+  [format "routing limit %s in the database, %s in the flow, %d pins and %d wire shapes above met4%s, %s" \
+    [expr {$max_level > 0 ? [[$tech findRoutingLayer $max_level] getName] : "unset"}] $signal_top_layer \
+    [llength $high_pins] $high_shapes [some [concat $high_pins $high_nets]] $routing_state]
 
 # Scan chains
 # Each chain is traced from its scan input through buffers to scan flip-flop SCD pins, one Q at a

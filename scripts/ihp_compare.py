@@ -10,6 +10,8 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+import gate_netlist
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "correlator"
 
@@ -191,6 +193,11 @@ def main():
         results.item(False, f"{kit} netlist {names[kit]}: missing")
     if missing:
         return results.close()
+    for kit in netlists:
+        netlists[kit], cells_removed, pins_removed = gate_netlist.simulation_copy(netlists[kit], f"{work}/{kit}")
+        if cells_removed or pins_removed:
+            print(f"{kit} netlist {names[kit]}: {cells_removed} cells without logic and {pins_removed} supply pin "
+                  f"connections left out")
 
     # Both builds side by side, each with half the threads
     jobs = max(1, args.threads // 2)

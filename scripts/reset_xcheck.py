@@ -7,6 +7,8 @@ import re
 import subprocess
 import sys
 
+import gate_netlist
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPECIFICATION = "doc/specification.rst"
 RESETS = {"rst_core_n": "core_ns", "rst_dig_n": "dig_ns", "ahb_hresetn": "fab_ns"}
@@ -76,6 +78,10 @@ def main():
     if not os.path.isfile(netlist):
         results.item(False, f"netlist {args.netlist}: missing")
         return results.close()
+    netlist, cells_removed, pins_removed = gate_netlist.simulation_copy(netlist, work)
+    if cells_removed or pins_removed:
+        print(f"netlist {args.netlist}: {cells_removed} cells without logic and {pins_removed} supply pin "
+              f"connections left out")
     minimums = reset_minimums()
     if len(minimums) != len(RESETS):
         results.item(False, f"minimum reset lengths: not all found in {SPECIFICATION}")

@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+import gate_netlist
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAINS = 8
 PATTERN_BITS = 64
@@ -196,6 +198,10 @@ def main():
     if not os.path.isfile(netlist):
         results.item(False, f"netlist {args.netlist}: missing")
         return results.close()
+    netlist, cells_removed, pins_removed = gate_netlist.simulation_copy(netlist, work)
+    if cells_removed or pins_removed:
+        print(f"netlist {args.netlist}: {cells_removed} cells without logic and {pins_removed} supply pin "
+              f"connections left out")
 
     module = flat_netlist(netlist, work, pdk)
     if module is None or "scan_in" not in module["ports"] or "scan_out" not in module["ports"]:

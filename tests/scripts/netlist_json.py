@@ -3,6 +3,10 @@
 import json
 import os
 import subprocess
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import gate_netlist  # noqa: E402
 
 TOP = "correlator"
 BLACKBOXES = {
@@ -32,6 +36,7 @@ def read_flat(netlist, kit, work):
     """The netlist's top, flattened, with the kit's cells as black boxes."""
     pdk = os.environ["PDK_ROOT"]
     path = os.path.join(work, "flat.json")
+    netlist, _, _ = gate_netlist.simulation_copy(netlist, work)
     commands = [f"read_verilog -lib {pdk}/{cells}" for cells in BLACKBOXES[kit]]
     commands += [f"read_liberty -lib {pdk}/{liberty}" for liberty in LIBERTY[kit]]
     commands += [f"read_verilog {netlist}", f"hierarchy -check -top {TOP}", "flatten", f"write_json {path}"]
