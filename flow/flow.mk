@@ -94,8 +94,11 @@ $(BUILD_DIR)/4_cts.odb: flow/correlator/repair_mode.tcl $(BUILD_DIR)/4_3_capture
 $(BUILD_DIR)/5_1_grt.odb: flow/correlator/global_route.tcl $(BUILD_DIR)/4_cts.odb
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt.log flow/correlator/global_route.tcl
 
-$(BUILD_DIR)/5_route.odb: flow/correlator/route.tcl $(BUILD_DIR)/5_1_grt.odb
-	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_route.log flow/correlator/route.tcl
+$(BUILD_DIR)/5_2_droute.odb: flow/correlator/route.tcl $(BUILD_DIR)/5_1_grt.odb
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_droute.log flow/correlator/route.tcl
+
+$(BUILD_DIR)/5_route.odb: flow/correlator/antenna_fill.tcl $(BUILD_DIR)/5_2_droute.odb
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_route.log flow/correlator/antenna_fill.tcl
 
 # Hand-off views: database, DEF, LEF abstract, netlist and constraints, then the GDS
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.lef $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc &: \
@@ -153,10 +156,11 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/layout_image.py $(SRAM_L
 # mode and corner. It runs for hours, so it stays out of CI.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 
-signoff: $(FINAL_VIEWS)
+signoff: $(FINAL_VIEWS) $(BUILD_DIR)/6_final.png build/$(BLOCK)_ihp/1_synth.v
 	status=0; \
 	$(SIGNOFF) run signoff/correlator.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) check-floorplan clock-report BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=$(FLOW_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/correlator_ihp.toml --out $(SIGNOFF_OUT)_ihp || status=1; \
+	$(MAKE) project-checks BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=$(FLOW_THREADS) || status=1; \
 	exit $$status
 
 # Picture of the routed block

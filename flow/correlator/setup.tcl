@@ -37,7 +37,10 @@ set site unithd
 # Floorplan
 set target_utilization 0.46
 set aspect_ratio 1.5
-set growth_allowance 0.15
+# Cells grow from synthesis to the routed block by scan flops, buffers, hold and slew repair and
+# diodes: by 46.8% in the rebuild of 080550f (468,690 um2 synthesized, 688,009 um2 after repair on
+# the global routes), so the outline is sized for 47%.
+set growth_allowance 0.47
 set die_margin 10.0
 set keepout_fraction 0.25
 set keepout_layers {li1 met1 met2 met3}

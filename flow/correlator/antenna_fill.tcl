@@ -1,0 +1,27 @@
+# Correlator antenna repair on the detailed routes, then fill
+source flow/common.tcl
+source flow/correlator/setup.tcl
+set_thread_count $threads
+read_db $build_dir/5_2_droute.odb
+read_libraries
+set_dont_use $dont_use
+set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
+set route_args [list -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+
+# Antennas are repaired here rather than on the global routes: a repair there reroutes until no
+# overflow is left, which the SRAM edges never allow. The SRAM inputs carry their gate area in the
+# run-time views. Each round places diodes on the routed nets and routes the changes again.
+set_placement_padding -masters $tie_master -left 1 -right 1
+for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  global_connect
+  detailed_route {*}$route_args
+}
+
+# Fill cells close the rows after routing
+filler_placement $fill_masters
+global_connect
+require_legal_placement 5_route
+require_power_grid 5_route
+check_antennas -report_file $report_dir/5_route_antennas.rpt
+write_stage $build_dir/5_route.odb
