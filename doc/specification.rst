@@ -253,7 +253,11 @@ Samples are unsigned. For window sample j of telescope t with input code s:
    w[j] = floor(4095 * 0.5 * (1 - cos(2*pi*j/N)) + 0.5)   12-bit unsigned, j = 0 to N-1
 
 The window is the periodic Hann window, so two overlapped windows add to a
-constant. ``floor`` is the mathematical floor, which is an arithmetic right
+constant. The formula has two exact ties, at j = N/4 and j = 3N/4, where the
+argument of the floor is 2048 in exact arithmetic. The table is evaluated in
+IEEE double precision, where cos(pi/2) and cos(3*pi/2) are not exactly zero,
+so w[N/4] = 2047 and w[3N/4] = 2048, for every N. The reference model and the
+window ROM hold these values. ``floor`` is the mathematical floor, which is an arithmetic right
 shift in hardware. The FFT input is the complex sample ``x_a + j*x_b`` of the
 pair's two telescopes: telescope 0 (pair (0,1)) or telescope 2 (pair (2,3))
 as the real part, telescope 1 or telescope 3 as the imaginary part.
