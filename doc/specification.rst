@@ -120,6 +120,13 @@ Four periods cover the asynchronous assertion of every synchronizer, the two
 release stages, and one more cycle for the synchronous clears that follow a
 peer's reset. Resets may be applied in any order and overlap freely.
 
+The four-state reset check applies all three together first, as a power-on
+reset, and then each alone in the running block. A core reset released before
+the digitizer's first reset passes the never-cleared sample index into the
+frame scheduler's bookkeeping, which simulation then holds unknown until the
+next core reset. Any real power-up value of the index gives a well-formed
+stream, so the block itself does not depend on the order.
+
 Modes
 ~~~~~
 

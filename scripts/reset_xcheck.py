@@ -17,7 +17,7 @@ SRAM_MODELS = [
     "tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
     "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
 ]
-STEPS = ["ahb_hresetn_alone", "rst_core_n_alone", "rst_dig_n_alone", "together"]
+STEPS = ["together", "ahb_hresetn_alone", "rst_core_n_alone", "rst_dig_n_alone"]
 
 
 class Results:
