@@ -9,10 +9,12 @@
 //   commit_every_frame  new delays and slopes every two hops, one-frame integrations, DISCARD_COUNT
 //   blanked             dig_valid[2] low for 66 hops, zero auto of telescope 2, BLANK_COUNT2
 //   dig_fast            clk_dig 1% fast, one-frame integrations checked by first hop, SKIP_COUNT > 0
-//   fifo_overflow       clk_dig at 50 MHz: FIFO_OVERFLOW and no integration; then a 50 MHz burst inside
-//                       an integration: ABORTED, and the integration after the refill is unchanged
+//   fifo_overflow       clk_dig at 50 MHz: FIFO_OVERFLOW and no integration; then hop numbers past 0x1000
+//                       and a 50 MHz burst inside an integration: ABORTED, the next integration unchanged
 //   ahb                 every response and register of the interface, transfers in the first cycle
-//                       after ahb_hresetn, commit handshake, interrupt, abort and counter clear
+//                       after ahb_hresetn, commit handshake, interrupt, abort, counter clear, bin 0 of
+//                       constant levels, test mode clocks, and minimum core resets in test mode with
+//                       core reads from each cycle after the release
 //   reset_core          rst_core_n mid-integration, ERROR while in reset, access right after, FIFO across it
 //   reset_dig           rst_dig_n mid-integration, access during and right after, abort and refill
 //   reset_fab           ahb_hresetn mid-run, first transfer after it, register reset values, re-enable
@@ -144,7 +146,15 @@ module correlator_tb;
 
   bit dig_phase = 1'b1;
 
-  always #(core_period / 2.0) clk_core = ~clk_core;
+  bit core_running = 1'b1;
+  bit core_phase = 1'b1;
+
+  always begin
+    #(core_period / 2.0);
+    core_phase = ~core_phase;
+    clk_core = core_running ? core_phase : 1'b0;
+  end
+
   bit fab_running = 1'b1;
   bit fab_phase = 1'b1;
 
@@ -373,10 +383,11 @@ module correlator_tb;
       end
       return;
     end
-    // The host side sees a core reset two to three clk_fab edges after it falls and four to five
+    // The host side sees a core reset two to three bus clock edges after it falls and four to five
     // after it rises
     core_down_throughout = !rst_core_n && core_reset_fell <= done_transfer.issued;
-    core_down_near = !rst_core_n || core_reset_rose >= done_transfer.issued - 7 * fab_period;
+    core_down_near = !rst_core_n
+                     || core_reset_rose >= done_transfer.issued - 7 * (bus_on_core ? core_period : fab_period);
     if (core_down_throughout && !done_transfer.error) begin
       fail($sformatf("%s: OKAY while the core is in reset", what));
     end
@@ -861,7 +872,7 @@ module correlator_tb;
     end
   endtask
 
-  // Whether telescope 2 was blanked in every sample that an integration from first_hop can reach,
+  // Whether a telescope was blanked in every sample that an integration from first_hop can reach,
   // a whole delay line earlier included
   function automatic bit blanked_throughout(input int telescope, input int first_hop);
     int last = 32 * (first_hop + int'(committed_length) + 2);

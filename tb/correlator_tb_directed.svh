@@ -66,11 +66,49 @@
     committed_length = mirror[INT_LENGTH[5:2]][15:0];
   endtask
 
+  localparam realtime TEST_CLOCK_PERIOD = 50.0;
+  // The first reset comes after an unknown number of core reads, and sets the count for the others
+  localparam int      TEST_RESET_OFFSETS [7] = '{6, 0, 1, 2, 3, 4, 5};
+
+  // Core reset of four test clock periods, the minimum once the synchronizers are bypassed, and core
+  // reads back to back from `offset` cycles after the release. The first reads may get ERROR while the
+  // host side still sees the reset, and every later read must return its own register.
+  task automatic test_mode_core_reset(input int offset, output int served);
+    string what = $sformatf("read %0d test clock cycles after a core reset in test mode", offset);
+    bus_acquire(1'b1);
+    to_drive_time();
+    rst_core_n = 1'b0;
+    repeat (4) @(posedge clk_core);
+    #1.0;
+    rst_core_n = 1'b1;
+    if (offset > 0) fab_cycles(offset);
+    bus_list = {};
+    for (int i = 0; i < 4; i++) bus_list.push_back(transfer(1'b0, i % 2 == 0 ? DONE_COUNT : STATUS, 32'h0));
+    bus_run(1'b0);
+    bus_release();
+
+    // FIFO_OVERFLOW is left out, because test mode feeds a sample every cycle
+    served = 0;
+    foreach (bus_list[i]) begin
+      if (!bus_list[i].done || bus_list[i].error) continue;
+      served++;
+      if (bus_list[i].address == DONE_COUNT && bus_list[i].data != 0) begin
+        fail($sformatf("DONE_COUNT %s: 0x%08h", what, bus_list[i].data));
+      end
+      if (bus_list[i].address == STATUS && (bus_list[i].data & 32'h0000_030F) != 32'h8) begin
+        fail($sformatf("STATUS %s: 0x%08h", what, bus_list[i].data));
+      end
+    end
+    if (served < 2) fail($sformatf("only %0d of 4 core reads served %s", served, what));
+  endtask
+
   // Test mode puts clk_core on every tree. With clk_fab and clk_dig stopped, the fabric registers
   // must still answer, now on clk_core, and samples must still be taken.
   task automatic test_mode_clocks();
     logic [31:0] first;
     logic [31:0] last;
+    realtime     functional_period;
+    int          served;
     bus_acquire(1'b1);
     stream_source = SOURCE_HOLD;
     dig_valid = 4'h7;
@@ -88,12 +126,87 @@
     fab_cycles(200);
     read_core(BLANK_COUNT0 + 12'hC, last, "test mode");
     if (last <= first) fail("no sample taken in test mode with clk_dig stopped");
+
+    // Minimum core resets with the first read at each cycle after the release. Every core read flips
+    // the bridge's request toggle, so an odd count of reads since the last reset leaves it at 1 when
+    // the next reset comes, which a read request synchronizer left unreset would replay.
+    functional_period = core_period;
+    core_period = TEST_CLOCK_PERIOD;
+    fab_cycles(2);
+    foreach (TEST_RESET_OFFSETS[i]) begin
+      test_mode_core_reset(TEST_RESET_OFFSETS[i], served);
+      if (served % 2 == 0) expect_read(STATUS, 32'h8, "read toggle at 1 in test mode", 32'h0000_030F);
+      fab_cycles(4);
+    end
+    core_period = functional_period;
     @(negedge clk_core);
     test_mode = 1'b0;
     bus_on_core = 1'b0;
     fab_running = 1'b1;
     dig_running = 1'b1;
     fab_cycles(4);
+  endtask
+
+  // Constant samples make bin 0 follow from the window sums alone: the FFT's output position 0 is the
+  // plain sum of its 64 inputs before the rounding by 2 bits, the split leaves bin 0 real, and phase 0
+  // turns it by nothing. The levels put telescope 0 near +9,200 and telescope 3 near -7,200, so the
+  // products see large operands of both signs.
+  localparam int LEVELS [4] = '{200, 150, 104, 72};
+
+  function automatic longint bin0_value(input int level);
+    longint sum = 0;
+    for (int j = 0; j < 64; j++) begin
+      int weight = int'($floor(4095.0 * 0.5 * (1.0 - $cos(2.0 * 3.14159265358979 * j / 64.0)) + 0.5));
+      // x at j = 16 and 48 is 8 * (level - 128) whichever way the rounding tie of w falls there
+      sum += longint'(((level - 128) * weight + 128) >>> 8);
+    end
+    return (sum + 2) >>> 2;
+  endfunction
+
+  task automatic level_products();
+    longint      value [4];
+    longint      expected [16];
+    logic [31:0] count;
+    logic [31:0] word;
+    int          pairs [6][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 2}, '{1, 3}, '{2, 3}};
+
+    @(negedge clk_dig);
+    stream_source = SOURCE_HOLD;
+    dig_valid = 4'hF;
+    for (int t = 0; t < 4; t++) dig_data[8 * t +: 8] = 8'(LEVELS[t]);
+
+    for (int t = 0; t < 4; t++) begin
+      value[t] = bin0_value(LEVELS[t]);
+      expected[t] = 2 * ((value[t] * value[t] + 128) >>> 8);
+    end
+    for (int i = 0; i < 6; i++) begin
+      expected[4 + 2 * i] = 2 * ((value[pairs[i][0]] * value[pairs[i][1]] + 128) >>> 8);
+      expected[5 + 2 * i] = 0;
+    end
+
+    // Slopes do not turn bin 0
+    for (int t = 0; t < 4; t++) begin
+      expect_write(DELAY0 + 12'(4 * t), 32'h0, "levels");
+      expect_write(SLOPE0 + 12'(4 * t), 32'(16'h3001 * (t + 1)), "levels");
+    end
+    expect_write(INT_LENGTH, 32'h2, "levels");
+    commit_and_wait(32'h1, "levels");
+    expect_write(CONTROL, 32'h1, "levels");
+    wait_ns(12_000.0);
+
+    // The one-frame integration still in flight when ENABLE fell has landed by now
+    read_core(DONE_COUNT, count, "levels");
+    pulse_tick();
+    wait_done_count(count, 20_000.0, "levels", count);
+    expect_write(CONTROL, 32'h0, "levels");
+
+    // Every later integration holds the same words, so a completion during the reads changes nothing
+    for (int i = 0; i < 16; i++) begin
+      read_core(RESULT + 12'(4 * i), word, "levels");
+      if (longint'($signed(word)) != expected[i]) begin
+        fail($sformatf("bin 0 word %0d of constant levels: %0d, expected %0d", i, $signed(word), expected[i]));
+      end
+    end
   endtask
 
   task automatic run_ahb();
@@ -268,6 +381,28 @@
     rst_core_n = 1'b1;
     fab_cycles(8);
 
+    // The core enters reset while a second COMMIT waits for the first to be taken
+    bus_acquire(1'b1);
+    bus_list = {};
+    bus_list.push_back(transfer(1'b1, COMMIT, 32'h1));
+    bus_list.push_back(transfer(1'b1, COMMIT, 32'h1));
+    fork
+      bus_run(1'b0);
+      begin
+        fab_cycles(3);
+        rst_core_n = 1'b0;
+        start = $realtime;
+      end
+    join
+    bus_release();
+    if (bus_list[0].error) fail("first COMMIT before the core reset got ERROR");
+    if (!bus_list[1].error) fail("COMMIT waiting on a pending commit not ERROR when the core entered reset");
+    wait_ns(260.0 - ($realtime - start));
+    rst_core_n = 1'b1;
+    committed_length = 16'd1;
+    fab_cycles(8);
+    expect_read(COMMIT, 32'h0, "commits lost in a core reset");
+
     // Fabric reset with a core read in flight, and a write and a read in its first cycle
     bus_acquire(1'b1);
     bus_list = {};
@@ -397,6 +532,7 @@
     end
     expect_write(CONTROL, 32'h0, "disable");
     fab_cycles(20);
+    level_products();
     test_mode_clocks();
     $display("ahb: %0d transfers checked", transfers_checked);
     report_core_reads();
@@ -723,7 +859,42 @@
     end
   endtask
 
+  // The first integration after a tick starts no earlier than frame tick_hop - 2, which may still be
+  // waiting for its last words when the tick comes early in a hop, and ends before the done.
+  // INT_FIRST_HOP holds the hop number modulo 2^16.
+  task automatic check_first_hop(input int tick_hop, input int frames, input string what);
+    logic [31:0] first_hop;
+    int          done_hop = current_t() / 32;
+    int          earliest = tick_hop - 2;
+    read_core(INT_FIRST_HOP, first_hop, what);
+    if (first_hop[31:16] != 0 || int'(16'(first_hop[15:0] - 16'(earliest))) > done_hop - frames - earliest) begin
+      fail($sformatf("%s: INT_FIRST_HOP %0d, the tick was in hop %0d and the done came in hop %0d (modulo 65536: %0d and %0d)",
+                     what, first_hop, tick_hop, done_hop, tick_hop % 65536, done_hop % 65536));
+    end
+  endtask
+
+  // Let the digitizer side alone run to sample `target` with clk_core and clk_fab stopped. The FIFO
+  // stays full and drops every sample, so this is a quick way to large hop numbers.
+  task automatic skip_to_sample(input int target);
+    realtime period = dig_period;
+    bus_acquire(1'b1);
+    dig_period = 1.0;
+    core_running = 1'b0;
+    fab_running = 1'b0;
+    @(negedge clk_dig);
+    if (current_t() < target - 8) #((target - 8 - current_t()) * dig_period);
+    while (current_t() < target) @(negedge clk_dig);
+    dig_period = period;
+    core_running = 1'b1;
+    fab_running = 1'b1;
+    fab_cycles(2);
+    bus_release();
+  endtask
+
+  localparam int FAST_HOP = 16'h1010;
+
   task automatic overflow_during_integration();
+    int          tick_hop;
     logic [31:0] reference [64];
     logic [31:0] value;
     logic [31:0] count;
@@ -731,9 +902,13 @@
 
     stream_stop_t = 1 << 30;
     stream_source = SOURCE_HOP_PATTERN;
-    dig_period = 62.5;
     dig_running = 1'b1;
-    watchdog_ns = $realtime + 600_000.0;
+    dig_period = 62.5;
+    watchdog_ns = $realtime + 2_000_000.0;
+
+    // Hop numbers with bit 12 set
+    skip_to_sample(FAST_HOP * 32);
+
     for (int i = 0; i < 4; i++) begin
       expect_write(DELAY0 + 12'(4 * i), 32'h0, "pattern");
       expect_write(SLOPE0 + 12'(4 * i), 32'h0, "pattern");
@@ -742,8 +917,10 @@
     commit_and_wait(32'h1, "pattern");
     expect_write(CONTROL, 32'h1, "pattern");
     wait_ns(6_000.0);
+    tick_hop = current_t() / 32;
     pulse_tick();
     wait_done_count(32'h0, 120_000.0, "first integration at 16 MHz", count);
+    check_first_hop(tick_hop, 8, "first integration at 16 MHz");
 
     // Reference words of bins 0 to 3
     for (int i = 0; i < 64; i++) begin
@@ -773,8 +950,10 @@
 
     // Refill, a new integration, and the same words as before the burst
     wait_ns(60_000.0);
+    tick_hop = current_t() / 32;
     pulse_tick();
     wait_done_count(count, 60_000.0, "integration after the overflow", value);
+    check_first_hop(tick_hop, 8, "integration after the overflow");
     for (int i = 0; i < 64; i++) begin
       read_core(RESULT + 12'(4 * i), value, "after the overflow");
       if (value != reference[i]) begin
@@ -782,4 +961,5 @@
                        reference[i]));
       end
     end
+
   endtask
