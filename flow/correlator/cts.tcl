@@ -38,6 +38,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $clock_gate_cluster_size \
   -macro_clustering_max_diameter $clock_gate_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
 # Root buffers

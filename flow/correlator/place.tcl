@@ -15,6 +15,12 @@ global_placement -density $place_density
 
 # Chains by location, so that the timing-driven pass sees them
 stitch_scan_chains $scan_chain_count $scan_strip_height $report_dir/3_place_scan_chains.rpt
+
+# One tie cell beside each constant input. Synthesis leaves one per module, and the two twiddle
+# multipliers' zero bits had 550 loads each, whose buffer trees read 2.6 ns of slew at ss.
+foreach port {LO HI} {
+  repair_tie_fanout -separation 1 $tie_master/$port
+}
 split_high_fanout_nets $fanout_threshold $fanout_buffer $fanout_bin
 global_connect
 global_placement -incremental -timing_driven -density $place_density

@@ -18,11 +18,15 @@ foreach master $sram_masters {
   lappend macro_libs $build_dir/views/${master}_TT_1p8V_25C.lib
 }
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set corners {slow fast}
+# Hold is repaired at the typical corner too: the first full pass missed it there at 19 endpoints
+# that ss and ff passed, since the clock and data paths scale apart.
+set corners {slow typical fast}
 set corner_lib(slow) $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_lib(typical) $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 set corner_lib(fast) $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corner_rc(slow) [list $rc_rules_dir/rules.openrcx.sky130A.max.calibre 2]
+set corner_rc(typical) [list $rc_rules_dir/rules.openrcx.sky130A.nom.calibre 1]
 set corner_rc(fast) [list $rc_rules_dir/rules.openrcx.sky130A.min.calibre 1]
 set sdc_file constraints/correlator.sdc
 set dont_use {
@@ -96,6 +100,9 @@ set clock_cluster_size 20
 set clock_cluster_diameter 60
 set clock_gate_cluster_size 8
 set clock_gate_cluster_diameter 150
+# Long tree wires get buffers along them. Without, upper-level nets of 0.3 to 0.5 pF read 0.5 to
+# 0.7 ns of slew at ss, and the slew buffers at their sinks set port registers 0.8 ns apart.
+set clock_buffer_distance [expr {[info exists ::env(CLOCK_BUFFER_DISTANCE)] ? $::env(CLOCK_BUFFER_DISTANCE) : 100}]
 set clock_ports {clk_core clk_dig clk_fab}
 set clock_muxes {u_clk_dig_mux/u_cell u_clk_fab_mux/u_cell}
 set clock_mux_functional_pin A0
@@ -115,7 +122,7 @@ set grt_setup_margin 0.1
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
-set antenna_iterations 3
+set antenna_iterations 5
 # Detailed routing starts only from global routes whose timing is this close to met.
 set route_setup_floor -0.2
 set route_hold_floor -0.1
