@@ -56,6 +56,53 @@ logic that is not being reset. The flag rises two to three of the observer's
 clock edges after the other reset is asserted, and falls four to five edges
 after it is released.
 
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Apart from the resets, only single-bit levels and toggles and the Gray-coded
+FIFO pointers pass synchronizers, each bit through a two-stage sync_bit. Any
+other value is held steady by the side that sends it and taken by the
+receiver on a synchronized toggle or pointer, so none of its bits has a
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - How it crosses
+   * - FIFO write and read pointers
+     - clk_dig, clk_core (both ways)
+     - Gray-coded, one sync_bit per bit
+   * - FIFO entries
+     - clk_dig to clk_core
+     - written one clk_dig cycle before the write pointer shows them, and
+       read only once the synchronized pointer does
+   * - ENABLE
+     - clk_fab to clk_core
+     - level, one sync_bit
+   * - commit toggle, with DELAY, SLOPE, INT_LENGTH and the COMMIT bits
+     - clk_fab to clk_core
+     - the toggle flips when COMMIT is written. The core loads the bundle from
+       the shadow registers through a clock gate in the cycle after it sees the
+       flip, and the slave holds writes to those registers while COMMIT reads 1
+   * - commit acknowledge toggle
+     - clk_core to clk_fab
+     - flips when the window takes the bundle, which clears COMMIT
+   * - read toggle, with the read address
+     - clk_fab to clk_core
+     - the address is registered when the toggle flips and held until the
+       reply returns. The core loads it through a clock gate in the cycle
+       after it sees the flip
+   * - read acknowledge toggle, with the reply word
+     - clk_core to clk_fab
+     - the reply is registered when the toggle flips and held until the next
+       request. The fabric side loads it through a clock gate once the
+       acknowledge matches its request
+   * - done toggle
+     - clk_core to clk_fab
+     - flips once per completed integration, and a change sets IRQ_STATUS.DONE
+
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -67,3 +67,79 @@ name = ["scan_in", "scan_out"]
 modes = ["capture"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
+
+# Clock-domain crossings
+
+# The resets are asynchronous in func only. In shift and capture the tester drives them on the
+# test clock, and the reset synchronizers are bypassed.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+to = ["u_core_reset_sync.stage", "u_host_bridge.u_core_reset_sync.stage", "u_sample_fifo.u_core_reset_sync.stage"]
+reason = "asynchronous core reset, released by a two-stage reset synchronizer in clk_core and in each peer domain that watches it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dig_n"]
+modes = ["func"]
+to = ["u_dig_reset_sync.stage", "u_sample_fifo.u_dig_reset_sync.stage"]
+reason = "asynchronous digitizer reset, released by a two-stage reset synchronizer in clk_dig and in the FIFO read side"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+modes = ["func"]
+to = ["u_host_bridge.u_fabric_reset_sync.stage"]
+reason = "AHB reset, released synchronously to clk_fab, and seen by clk_core through a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit to each two-stage sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_bridge.commit_toggle", "u_host_bridge.read_toggle", "u_host_bridge.commit_ack", "u_host_bridge.read_ack", "u_host_bridge.done_toggle"]
+reason = "host bridge request, acknowledge and done toggles, two stages each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.control_enable"]
+reason = "CONTROL.ENABLE, a level set by software, two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.shadow_delays", "u_register_file.shadow_slopes", "u_register_file.shadow_length", "u_register_file.bundle_commit", "u_register_file.bundle_clear"]
+to = ["u_host_bridge.config_delays", "u_host_bridge.config_slopes", "u_host_bridge.config_length", "u_host_bridge.config_commit", "u_host_bridge.config_clear"]
+reason = "commit bundle, held while COMMIT is pending and taken on the synchronized commit toggle through u_bundle_gate"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_bridge.read_address"]
+to = ["u_host_bridge.core_address", "u_host_bridge.result_read_index"]
+reason = "read address, held until the acknowledge returns and taken on the synchronized read toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_bridge.read_data"]
+to = ["u_host_bridge.core_read_data"]
+reason = "read reply, held by the core until the next request and taken on the synchronized read acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.entry"]
+reason = "FIFO words, written a clk_dig cycle before the Gray pointer shows them and popped only when the synchronized pointer does"
+
+# Unread inputs
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are taken alike and IDLE and BUSY alike, so only HTRANS[1] is decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+         "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field is wider than 16 bits, and unlisted bits ignore writes"
