@@ -55,6 +55,56 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement"
 
+# Registers merged, removed or renumbered by synthesis
+
+[[retimed]]
+registers = ["u_fft.stage_pair*.line_*"]
+reason = "memory_share merges each feedback line's one-word write ports into wide words, and memory_map numbers the flops by wide word. In stage_pair[0].u_first the netlist's line_re[1][0] is the RTL's line_re[4][0], with the words and their order unchanged"
+
+[[retimed]]
+registers = ["u_cross_multiplier.operand_word", "u_cross_multiplier.g_lane[0].first", "u_cross_multiplier.g_lane[1].second",
+             "u_cross_multiplier.g_lane[2].real_word", "u_cross_multiplier.g_lane[2].first[0]", "u_cross_multiplier.g_lane[2].second",
+             "u_cross_multiplier.g_lane[3].real_word", "u_cross_multiplier.g_lane[3].first", "u_cross_multiplier.g_lane[3].second"]
+reason = "opt_merge keeps one flop for each distinct function of next_word: the auto lane's first is operand_word, lanes 1 to 3 share real_word, and their first and second bits come down to next_word[1], its inverse and a bit set after reset"
+
+[[retimed]]
+registers = ["u_cross_multiplier.g_lane[0].multiplier_re", "u_cross_multiplier.g_lane[0].second_selected"]
+reason = "in the auto lane second equals first and real_word is 1, so opt_merge folds multiplier_re into first_selected and second_selected into multiplier_im"
+
+[[retimed]]
+registers = ["u_cross_multiplier.g_lane*.u_product.stage1_rows[0][0]", "u_cross_multiplier.g_lane*.u_product.stage2_rows[0][0]",
+             "u_cross_multiplier.g_lane*.u_product.stage2_rows[0][1]", "u_cross_multiplier.g_lane*.u_product.stage2_rows[0][2]",
+             "u_phase_rotator.u_*.stage2_rows[0][0]", "u_phase_rotator.u_*.stage2_rows[0][1]", "u_phase_rotator.u_*.stage2_rows[0][2]"]
+reason = "carry-save bits below SHIFT whose partner row bits are zero, so they never carry into the kept sum. opt_clean removes them once the adders are gates"
+
+[[retimed]]
+registers = ["u_cross_multiplier.g_lane*.u_product.stage1_rows[2][32]", "u_cross_multiplier.g_lane*.u_product.stage2_rows[0][32]"]
+reason = "stage1_rows[2][32] loads a constant 1 from the sign-offset row and opt_dff ties it off, which its undefined start value allows. stage2_rows[0][32] is listed with it because its next state follows that start value until the first stage-1 load"
+
+[[retimed]]
+registers = ["u_corner_turn.request_address", "u_corner_turn.mirror_address[0]", "u_corner_turn.mirror_address[5]"]
+reason = "opt_merge shares identical bits: request_address[4:0] is set_bin, bit 5 is request_pair, bits 7:6 are mirror_address's, and mirror_address[0] is bin[0] again"
+
+[[retimed]]
+registers = ["u_fft.stage_pair[1].twiddle.u_twiddle.cosine_booth[5]", "u_fft.stage_pair[1].twiddle.u_twiddle.cosine_booth[23]"]
+reason = "in the 16-point block's twiddle table these Booth digit bits always equal bits 2 and 11, so opt_merge shares them"
+
+[[retimed]]
+registers = ["u_phase_rotator.sine_address[0]"]
+reason = "256 - x and x have the same bit 0, so opt_merge shares it with cosine_address[0]"
+
+[[retimed]]
+registers = ["u_sample_fifo.read_pointer", "u_sample_fifo.g_read_gray_sync*.u_sync.data_in"]
+reason = "a Gray count's top bit is the binary top bit, so opt_merge shares read_pointer[3] with read_gray[3] (named here after the synchronizers' data_in), and the check then pairs neither word by name"
+
+[[retimed]]
+registers = ["u_window.popped_last", "u_window.read_position"]
+reason = "opt_merge shares popped_last with popped_valid (line_write_enable), and read_position[4:0] with read_index, which load the same position bits"
+
+[[retimed]]
+registers = ["slope_write_generation"]
+reason = "u_window.generation, named here after the top-level net. rename -wire names its flops after the window's output port"
+
 # In shift and capture the tester drives and samples every other port on the test clock, like the scan ports
 [[timing.port]]
 name = ["ahb_*", "irq_done", "dig_data", "dig_valid", "tick", "rst_core_n", "rst_dig_n"]
