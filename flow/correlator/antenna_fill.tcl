@@ -18,6 +18,40 @@ for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round
   detailed_route {*}$route_args
 }
 
+# A diode can take the free site that a tie cell keeps on each side. Such ties move clear, with
+# everything else held, and their nets are routed again.
+set block [ord::get_db_block]
+set held {}
+set tie_places {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tie_master} {
+    dict set tie_places [$inst getName] [$inst getLocation]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set moved_ties 0
+foreach inst [$block getInsts] {
+  if {![dict exists $tie_places [$inst getName]] || [dict get $tie_places [$inst getName]] eq [$inst getLocation]} continue
+  incr moved_ties
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "Tie cells moved clear of diodes: $moved_ties"
+if {$moved_ties} {
+  global_connect
+  detailed_route {*}$route_args
+}
+
 # Fill cells close the rows after routing
 filler_placement $fill_masters
 global_connect
