@@ -90,3 +90,21 @@ column.
      - not run
      - not recorded
      - route_second.rst
+   * - first full sign-off run, rebuild of 52cdbaa (outline from measured growth)
+     - GDS and every sign-off check
+     - +0.662 (extracted, ss)
+     - 0
+     - -0.137 (tt), -0.072 (ff)
+     - 59 gcells, all at SRAM edges
+     - DRC and LVS pass; 2 antenna nets
+     - 693,108
+     - signoff_first.rst
+   * - second full sign-off run, rebuild of 51dcd55 (ties, tree wire buffers, hold at tt)
+     - GDS and every sign-off check
+     - +0.761 (extracted, ss)
+     - 0
+     - -0.091 (tt), -0.068 (ff)
+     - 88 gcells, all at SRAM edges
+     - DRC, LVS and antennas pass
+     - 711,226
+     - signoff_second.rst
