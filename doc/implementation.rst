@@ -61,21 +61,29 @@ exactly.
 Outline
 -------
 
-The floorplan script sizes the outline from the synthesized netlist. The core
-less the keep-out must hold the standard cells with 15% for tree, scan and
-repair, the taps (one 1.25 um2 tap per 28 um of row, 1.6% of the rows) and the
-macros, at 46% utilization:
+The outline was fixed at RTL freeze (11d2867) and is written into the flow's
+settings as figures: a die of 3,064.08 x 2,042.72 um (6.259 mm2, the locked
+``die_area_um2`` goal) and a 10 um margin to the core, which the floorplan
+snaps to 3,043.82 x 2,020.96 um of rows and sites. Hold, slew and ECO cells can
+then only raise utilization, never move the outline, and the floorplan check
+fails on any other die.
+
+The figures came from the first full pass. The core less the keep-out must
+hold the standard cells with their growth from synthesis to the routed block,
+the taps (one 1.25 um2 tap per 28 um of row, 1.6% of the rows) and the macros,
+at 46% utilization. The rebuild of 080550f grew the cells from 468,690 um2 at
+synthesis to 688,009 um2 after repair on the global routes (+46.8%), so the
+growth allowance was set to 47%:
 
 .. code-block:: text
 
-   usable = (1.15 x 466,251 + (1 - 0.016) x 1,957,368) / (0.46 - 0.016) = 5,549,050 um2
+   usable = (1.47 x 468,690 + (1 - 0.016) x 1,957,368) / (0.46 - 0.016) = 5,893,494 um2
 
-With a 1.5:1 die, a 10 um margin between die and core and a keep-out of a
-quarter of the die height, this gives a die of 2974.32 x 1982.88 um and a
-keep-out of 495.72 um. Scan and repair already take the placed standard-cell
-area to 603,206 um2 (29% over synthesis, not 15%), so placed utilization is
-47.1%. The outline stays provisional until RTL freeze, when it is fixed from
-the first full pass so that the measured utilization is 46%.
+With a 1.5:1 die, the 10 um margin and a keep-out of a quarter of the die
+height, the quadratic in the die height gives 2,040.46 um, rounded up to
+2,042.72 um of whole rows (2.72 um), and a keep-out of 510.68 um. The
+rebuild of 51dcd55 measured 46.33% routed on this outline
+(``runs/signoff_second.rst``).
 
 
 Constraints

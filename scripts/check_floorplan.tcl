@@ -1,6 +1,8 @@
 # Floorplan targets of the correlator, held against any stage's database and the flow's settings.
 # Usage: FLOORPLAN_ODB=build/correlator/6_final.odb FLOORPLAN_ROUTED=1 openroad -exit -no_init scripts/check_floorplan.tcl
 source flow/correlator/setup.tcl
+set frozen_width $die_width
+set frozen_height $die_height
 
 set failures 0
 proc result {item passed detail} {
@@ -194,23 +196,14 @@ result utilization [expr {$utilization_met && $target_utilization == 0.46}] \
   [format "%.2f%% %s: cells %.0f um2, taps %.0f, macros %.0f, over %.0f um2 (fill and decap %.0f um2 not counted)" \
     [expr {100 * $measured}] $utilization_rule $cell_area $tap_area $macro_area $usable $filler_area]
 
-set synthesized [odb::dbDoubleProperty_find $block floorplan_cell_area]
-set allowance [odb::dbDoubleProperty_find $block floorplan_growth_allowance]
-if {$synthesized eq "NULL" || $allowance eq "NULL"} {
-  result utilization_plan 0 "the database carries no sizing record from the floorplan stage"
-} else {
-  set planned [expr {((1.0 + [$allowance getValue]) * [$synthesized getValue] + $tap_area + $macro_area) / $usable}]
-  result utilization_plan [expr {abs($planned - $target_utilization) <= 0.02}] \
-    [format "%.1f%% planned (synthesized cells %.0f um2 plus %.0f%%, taps %.0f, macros %.0f)" \
-      [expr {100 * $planned}] [$synthesized getValue] [expr {100 * [$allowance getValue]}] $tap_area $macro_area]
-}
-
 # Outline
-# The floorplan snaps the die to whole rows (2.72 um) and sites, which moves the ratio by at most
-# 0.002 at this height, so 0.005 takes in the snapping and no real error.
+# The die is fixed at RTL freeze. The floorplan snaps the core to whole rows (2.72 um) and sites, so
+# the ratio is held to 1.5 within 0.005, which takes in the snapping and no real error.
 set ratio [expr {$die_width / $die_height}]
-result outline [expr {abs($ratio - 1.5) <= 0.005 && $aspect_ratio == 1.5}] \
-  [format "%.2f x %.2f um, ratio %.4f, 1.5 within 0.005" $die_width $die_height $ratio]
+set frozen_die [expr {abs($die_width - $frozen_width) < 0.005 && abs($die_height - $frozen_height) < 0.005}]
+result outline [expr {$frozen_die && abs($ratio - 1.5) <= 0.005 && $aspect_ratio == 1.5}] \
+  [format "%.2f x %.2f um (frozen %.2f x %.2f), ratio %.4f, 1.5 within 0.005" \
+    $die_width $die_height $frozen_width $frozen_height $ratio]
 
 # Keep-out
 set blocked 0

@@ -89,3 +89,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_bin_set"
 max = 5.0
+
+# Outline, fixed at RTL freeze from 46% utilization: die 3,064.08 x 2,042.72 um (1.5:1)
+[[goal]]
+figure = "die_area_um2"
+max = 6259100.0

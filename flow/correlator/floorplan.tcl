@@ -14,7 +14,7 @@ link_design $block_name
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Areas from the synthesized netlist
+# Areas from the synthesized netlist, for the sizing record
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -30,19 +30,6 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core less the keep-out must hold the cells with their growth allowance, the taps and the
-# macros at the target utilization. Taps fill a fixed share of the rows, one per twice the tap
-# distance, so the usable area follows from one linear equation and the die height from a quadratic.
-set tap [[ord::get_db] findMaster $tap_master]
-set site_height [microns [$tap getHeight]]
-set tap_share [expr {[microns [$tap getWidth]] / (2.0 * $tap_distance)}]
-set usable_area [expr {((1.0 + $growth_allowance) * $cell_area + (1.0 - $tap_share) * $macro_area) \
-  / ($target_utilization - $tap_share)}]
-set a [expr {$aspect_ratio - $keepout_fraction * $keepout_fraction}]
-set b [expr {-2.0 * $die_margin * ($aspect_ratio + 1.0 - $keepout_fraction)}]
-set c [expr {4.0 * $die_margin * $die_margin - $die_margin * $die_margin - $usable_area}]
-set die_height [expr {ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / $site_height) * $site_height}]
-set die_width [expr {round($aspect_ratio * $die_height * 100.0) / 100.0}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]]
@@ -57,8 +44,8 @@ set core_top [microns [$core yMax]]
 set keepout_side [expr {$keepout_fraction * $die_height}]
 
 # Sizing record, read back by the floorplan check
-foreach {name value} [list cell_area $cell_area macro_area $macro_area growth_allowance $growth_allowance \
-                        target_utilization $target_utilization keepout_side $keepout_side] {
+foreach {name value} [list cell_area $cell_area macro_area $macro_area target_utilization $target_utilization \
+                        keepout_side $keepout_side] {
   odb::dbDoubleProperty_create $block floorplan_$name $value
 }
 
@@ -203,8 +190,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 set record [open $report_dir/2_floorplan.rpt w]
 puts $record [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
   [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
-puts $record [format "synthesized cells %.0f um2, macros %.0f um2, usable core needed %.0f um2" \
-  $cell_area $macro_area $usable_area]
+puts $record [format "synthesized cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts $record [format "keep-out %.2f um square at the lower-right corner" $keepout_side]
 foreach inst $macros {
   set box [$inst getBBox]

@@ -25,9 +25,13 @@ set corner_lib(slow) $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set corner_lib(typical) $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 set corner_lib(fast) $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+# Two neighbours at every corner: with one at typical, the estimate read 0.7 of the extracted
+# capacitance there, against 0.85 to 0.93 at ss with two.
 set corner_rc(slow) [list $rc_rules_dir/rules.openrcx.sky130A.max.calibre 2]
-set corner_rc(typical) [list $rc_rules_dir/rules.openrcx.sky130A.nom.calibre 1]
-set corner_rc(fast) [list $rc_rules_dir/rules.openrcx.sky130A.min.calibre 1]
+set corner_rc(typical) [list $rc_rules_dir/rules.openrcx.sky130A.nom.calibre 2]
+set corner_rc(fast) [list $rc_rules_dir/rules.openrcx.sky130A.min.calibre 2]
+# Via resistance in kohm as the extractor takes it; the platform's via3 is a ninth of it
+set via_resistance {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3}
 set sdc_file constraints/correlator.sdc
 set dont_use {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
@@ -39,12 +43,12 @@ set tap_distance 14
 set site unithd
 
 # Floorplan
+# The outline is fixed at RTL freeze: 46% routed utilization, 1.5:1, from the first full pass
+# (derivation in the implementation document). Hold, slew and ECO cells never move it.
+set die_width 3064.08
+set die_height 2042.72
 set target_utilization 0.46
 set aspect_ratio 1.5
-# Cells grow from synthesis to the routed block by scan flops, buffers, hold and slew repair and
-# diodes: by 46.8% in the rebuild of 080550f (468,690 um2 synthesized, 688,009 um2 after repair on
-# the global routes), so the outline is sized for 47%.
-set growth_allowance 0.47
 set die_margin 10.0
 set keepout_fraction 0.25
 set keepout_layers {li1 met1 met2 met3}
@@ -95,24 +99,34 @@ set stray_slew_bin 120.0
 
 # Clock trees
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 20
 set clock_cluster_diameter 60
 set clock_gate_cluster_size 8
 set clock_gate_cluster_diameter 150
-# Long tree wires get buffers along them. Without, upper-level nets of 0.3 to 0.5 pF read 0.5 to
-# 0.7 ns of slew at ss, and the slew buffers at their sinks set port registers 0.8 ns apart.
-set clock_buffer_distance [expr {[info exists ::env(CLOCK_BUFFER_DISTANCE)] ? $::env(CLOCK_BUFFER_DISTANCE) : 100}]
+# Tree wires run on met3 and met4, about 0.23 ohm and 0.2 fF per um at ss, so a clkbuf_16 drives
+# 800 um with little slew. Buffers every 100 um took clk_core to 8.2 ns of insertion delay at ss in
+# the rebuild of 51dcd55; every 800 um it is 4.8 ns at the tree stage, and clkbuf_4 is left out.
+set clock_buffer_distance [expr {[info exists ::env(CLOCK_BUFFER_DISTANCE)] ? $::env(CLOCK_BUFFER_DISTANCE) : 800}]
 set clock_ports {clk_core clk_dig clk_fab}
 set clock_muxes {u_clk_dig_mux/u_cell u_clk_fab_mux/u_cell}
 set clock_mux_functional_pin A0
 set clock_mux_test_pin A1
 # One nanosecond off the mean latency weighs as much as this many microns of clock wire.
 set sram_clock_offset_weight 2000.0
+# An SRAM clock pin ends up behind a slew buffer of its own, which put the macros 0.7 ns after the
+# registers' mean at ss, so it takes a leaf ahead of the mean within a short reach. Without the
+# reach, the lead pulled pins onto leaves 1.5 mm away, whose slew then rose past 1 ns.
+set sram_clock_lead 0.4
+set sram_clock_reach 400.0
+# Port registers further than this from the mean latency at ss are moved in the tree
+set port_tap_tolerance 0.15
 # Setup keeps a margin for the routed wires, and hold one for extracted against estimated wires.
 set cts_setup_margin 0.2
 # Sign-off allows 150 ps at typical on every clock pin, about 0.3 ns at the slow corner.
 set clock_slew_limit 0.25
+# Tree nets above the leaves are held to this slew at ss, well inside the 0.75 ns limit
+set clock_net_slew_limit 0.5
 set clock_slew_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_slew_bin 80.0
 set hold_margin 0.1
