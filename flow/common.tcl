@@ -27,14 +27,19 @@ proc read_libraries {} {
 
 # Wire RC per corner from the PDK's extraction rules. A wire on each layer is taken at its
 # minimum width over the layer below and under the layer above, with the given number of
-# neighbours on the adjacent tracks.
+# neighbours on the adjacent tracks. The resistance comes from the RESOVER table, which the
+# extractor uses: the column beside the capacitance is half of it, and wires estimated with that
+# read 0.23 ns of hold too much at tt against sign-off's extraction in the rebuild of 51dcd55.
 proc set_rules_rc {corner rules neighbours} {
   set tables {}
   set table ""
   set file [open $rules]
   while {[gets $file line] >= 0} {
     set words [regexp -all -inline {\S+} $line]
-    if {[lindex $words 0] eq "Metal" && [string is integer -strict [lindex $words 3]]} {
+    if {[lindex $words 0] eq "Metal" && [lindex $words 2] eq "RESOVER" && [lindex $words 3] eq "0"} {
+      set table [list [lindex $words 1] RESOVER]
+      dict set tables $table {}
+    } elseif {[lindex $words 0] eq "Metal" && [string is integer -strict [lindex $words 3]]} {
       set table [lrange $words 1 end]
       dict set tables $table {}
     } elseif {[lindex $words 0] eq "END"} {
@@ -71,7 +76,8 @@ proc set_rules_rc {corner rules neighbours} {
       set low [lindex $below $column]
       lappend values [expr {$low + $fraction * ([lindex $above $column] - $low)}]
     }
-    lassign $values coupling ground resistance
+    lassign $values coupling ground
+    set resistance [lindex [dict get $tables [list $level RESOVER]] 0 3]
     set capacitance [expr {$ground + $neighbours * $coupling}]
     set_layer_rc -corner $corner -layer $name -resistance $resistance -capacitance $capacitance
     puts [format "RC %s %s: %.4g kohm/um, %.4g pF/um" $corner $name $resistance $capacitance]
@@ -81,10 +87,13 @@ proc set_rules_rc {corner rules neighbours} {
 }
 
 proc set_parasitic_models {} {
-  global platform_dir corners corner_rc
+  global platform_dir corners corner_rc via_resistance
   source $platform_dir/setRC.tcl
   foreach corner $corners {
     set_rules_rc $corner {*}$corner_rc($corner)
+    foreach {via resistance} $via_resistance {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
   }
 }
 
