@@ -23,7 +23,8 @@ ihp-compare: $(IHP_NETLIST)
 	  --work $(CHECKS_DIR)/ihp_compare --threads $(CHECKS_THREADS)
 
 # Final views, for make signoff
-# Every check runs whatever the others give, and the summary has one line for each. The final views
+# Every check runs whatever the others give, and the summary has one line for each. The clock report
+# holds no limit, so its line reads REPORT, or FAIL where it could not run. The final views
 # are taken as they are (make -o), because the clock report's rule would otherwise remake them from
 # synthesis on, and a missing final database fails the clock report for the same reason.
 FINAL_ODB := $(BUILD_DIR)/6_final.odb
@@ -48,7 +49,8 @@ project-checks:
 	    $(MAKE) --no-print-directory -o $(FINAL_ODB) $$check BUILD_DIR=$(BUILD_DIR) NETLIST=$(FINAL_NETLIST) \
 	      CLOCK_STAGE=6_final CHECKS_DIR=$(CHECKS_DIR) > $$log 2>&1; status=$$?; \
 	  fi; \
-	  result=PASS; if [ $$status -ne 0 ]; then result=FAIL; failed=1; fi; \
+	  result=PASS; if [ $$check = clock-report ]; then result=REPORT; fi; \
+	  if [ $$status -ne 0 ]; then result=FAIL; failed=1; fi; \
 	  detail=$$(grep -E '$(SUMMARY_LINE)' $$log | tail -1); \
 	  printf '%s %-22s %s\n' $$result $$check "$${detail:-exit status $$status}" >> $(PROJECT_LOGS)/summary.txt; \
 	done; \

@@ -120,6 +120,56 @@ dict for {clock pins} $registers {
   }
 }
 
+# Port registers against each clock's mean register latency
+# A register is on a port path when an input reaches its data or reset pin through logic alone, or
+# its output reaches an output port so. The specification holds them within 0.5 ns of the mean on
+# clk_core and 0.6 ns on clk_fab.
+set port_registers {}
+set inputs [all_inputs -no_clocks]
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[get_property $pin is_port]} continue
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+  if {$clock_pin ne ""} {
+    dict set port_registers [get_full_name $clock_pin] 1
+  }
+}
+puts $file ""
+puts $file "Port registers against the mean register latency, in ns"
+puts $file [format "%-8s %-6s %7s %8s %8s %8s  %s" clock corner ports mean early late worst]
+dict for {clock pins} $registers {
+  foreach corner $corners {
+    set times {}
+    set port_times {}
+    dict for {pin corner_times} $pins {
+      if {![dict exists $corner_times $corner]} continue
+      set time [dict get $corner_times $corner]
+      lappend times $time
+      if {[dict exists $port_registers [get_full_name $pin]]} {
+        lappend port_times [list [get_full_name $pin] $time]
+      }
+    }
+    if {![llength $port_times]} continue
+    set mean [lindex [statistics $times] 1]
+    set early 0.0
+    set late 0.0
+    set worst ""
+    set worst_offset 0.0
+    foreach entry $port_times {
+      lassign $entry name time
+      set offset [expr {$time - $mean}]
+      set early [expr {min($early, $offset)}]
+      set late [expr {max($late, $offset)}]
+      if {abs($offset) > $worst_offset} {
+        set worst_offset [expr {abs($offset)}]
+        set worst $name
+      }
+    }
+    puts $file [format "%-8s %-6s %7d %8s %8s %8s  %s" $clock $corner [llength $port_times] \
+      [ns $mean] [ns $early] [ns $late] $worst]
+  }
+}
+
 # Worst clock-pin slew of registers, SRAMs and gates over the corners
 set worst 0.0
 set worst_pin ""

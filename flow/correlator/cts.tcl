@@ -41,6 +41,59 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
+# Long leaf-level nets of the trees
+# The tree builder stops dividing a region at 15 sinks, however far apart. The ungated clk_core
+# registers are spread over the die, so some of its last-level nets span 1.7 mm and read up to
+# 1.1 ns of slew at ss. Each such net is cut in two across its longer side, with a buffer at the
+# middle of each half; the branch then gains a stage but loses the slow edge, about as much.
+proc split_slow_clock_nets {limit buffer_master round} {
+  set split 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+    set pin [sta::find_pin [string map {\\ ""} [$driver getName]]]
+    if {$pin eq "NULL" || [get_property $pin slew_max] <= $limit} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [get_pins [string map {\\ ""} [$iterm getName]]] $x $y]
+    }
+    if {[llength $loads] < 2} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set middle [expr {[llength $sorted] / 2}]
+    set index 0
+    foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+      set sum_x 0
+      set sum_y 0
+      foreach load $half {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set count [llength $half]
+      insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects $pin] \
+        -load_pins [lmap load $half {lindex $load 0}] \
+        -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
+        -buffer_name clock_split_${round}_${split}_$index -net_name clock_split_net_${round}_${split}_$index
+      [[sta::sta_to_db_pin [lindex $half 0 0]] getNet] setSigType CLOCK
+      incr index
+    }
+    incr split
+  }
+  puts "Clock nets over $limit ns of slew split in two: $split (round $round)"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+split_slow_clock_nets $clock_net_slew_limit $clock_root_buffer 1
+estimate_parasitics -placement
+split_slow_clock_nets $clock_net_slew_limit $clock_root_buffer 2
+
 # Root buffers
 # Each clock port drives one root buffer beside its pin, so that the port's driver sees a short
 # wire and the long wire to the tree is driven by a clkbuf_16. The tree builder skips a net that
@@ -72,6 +125,18 @@ proc free_leaf {net root_net} {
   return 1
 }
 
+# A sink leaf drives clock pins of registers or SRAMs and nothing else, so a pin hung on it adds a
+# short wire. Upper tree nets span up to 1.7 mm, and an SRAM clock pin on one of them left the
+# pin's slew buffer with a 1.17 ns input slew at ss in the rebuild of 51dcd55.
+proc sink_leaf {net} {
+  set driver [$net getFirstOutput]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    if {![regexp {^(CLK|clk0|clk1)$} [[$iterm getMTerm] getName]]} { return 0 }
+  }
+  return 1
+}
+
 set register_latency {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
   dict set register_latency [sta::get_full_name $pin] [expr {[dict get $corners slow] * 1e9}]
@@ -81,7 +146,7 @@ set root_net [$root_net getNet]
 set leaves {}
 set leaf_latency {}
 foreach net [$block getNets] {
-  if {![free_leaf $net $root_net]} continue
+  if {![free_leaf $net $root_net] || ![sink_leaf $net]} continue
   set latencies {}
   foreach iterm [$net getITerms] {
     set name [string map {\\ ""} [$iterm getName]]
@@ -110,8 +175,11 @@ foreach entry $sram_clock_pins {
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] x y
     set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set offset [expr {abs([dict get $leaf_latency $net] - $mean_latency)}]
+    set offset [expr {abs([dict get $leaf_latency $net] - $mean_latency + $sram_clock_lead)}]
     set score [expr {$distance + $offset * $sram_clock_offset_weight}]
+    if {$distance > $sram_clock_reach} {
+      set score [expr {$score + 1e6}]
+    }
     if {$score < $best_score} {
       set best $net
       set best_score $score
@@ -181,6 +249,144 @@ estimate_parasitics -placement
 repair_clock_slews $clock_slew_limit $clock_slew_buffer $clock_slew_bin cts
 estimate_parasitics -placement
 repair_clock_slews $clock_slew_limit $clock_slew_buffer $clock_slew_bin cts_second
+
+# Port registers at the mean latency
+# Sign-off holds the registers on port paths within 0.5 ns (clk_core) and 0.6 ns (clk_fab) of each
+# clock's mean register latency at every corner. A free port register that the tree left early or
+# late moves to the tree net nearest to it whose latency is the mean. A gated one stays on its gate,
+# whose clock input moves to the net that puts the gate's port registers at the mean. A net is a
+# candidate only below the same gate or root, so that no register changes its clock or its enable.
+proc clock_root_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc net_latency {net clock} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set pin [sta::find_pin [string map {\\ ""} [$driver getName]]]
+  if {$pin eq "NULL"} { return "" }
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival $clock slow]} { return "" }
+  return [expr {[dict get $arrival $clock slow] * 1e9}]
+}
+
+proc nearest_net {candidates x y target} {
+  global sram_clock_offset_weight
+  set best ""
+  set best_score 1e12
+  foreach {net latency} $candidates {
+    lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+    set distance [microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    set score [expr {$distance + abs($latency - $target) * $sram_clock_offset_weight}]
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  return $best
+}
+
+# Sink leaves of a clock with their latency at ss, by the gate or root above them
+proc leaf_nets {clock} {
+  set candidates {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+    if {![sink_leaf $net]} continue
+    set latency [net_latency $net $clock]
+    if {$latency ne ""} {
+      dict lappend candidates [clock_root_net $net] $net $latency
+    }
+  }
+  return $candidates
+}
+
+estimate_parasitics -placement
+set port_clock_pins {}
+foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[get_property $pin is_port]} continue
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+  if {$clock_pin ne ""} {
+    dict set port_clock_pins [get_full_name $clock_pin] 1
+  }
+}
+set record [open $report_dir/4_1_cts_port_taps.rpt w]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set times {}
+  set early_late {}
+  dict for {pin corners} $pins {
+    set latency [expr {[dict get $corners slow] * 1e9}]
+    lappend times $latency
+    if {[dict exists $port_clock_pins [get_full_name $pin]]} {
+      lappend early_late [list $pin $latency]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $record [format "%s: mean register latency %.3f ns at the slow corner, %d port registers" \
+    $clock $mean [llength $early_late]]
+
+  set candidates [leaf_nets $clock]
+
+  # Gates whose port registers are early or late on average take their clock from another net
+  set gates {}
+  foreach entry $early_late {
+    lassign $entry pin latency
+    set gate [[clock_root_net [[sta::sta_to_db_pin $pin] getNet]] getFirstOutput]
+    if {$gate ne "NULL" && [string match *sdlclkp* [[[$gate getInst] getMaster] getName]]} {
+      dict lappend gates [$gate getInst] [expr {$latency - $mean}]
+    }
+  }
+  dict for {gate offsets} $gates {
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {abs($offset) <= $port_tap_tolerance} continue
+    set clock_iterm [$gate findITerm CLK]
+    set net [$clock_iterm getNet]
+    set root [clock_root_net $net]
+    if {![dict exists $candidates $root]} continue
+    set arrival [net_latency $net $clock]
+    lassign [$clock_iterm getAvgXY] found x y
+    set best [nearest_net [dict get $candidates $root] $x $y [expr {$arrival - $offset}]]
+    if {$best eq "" || $best eq $net} continue
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    puts $record [format "  %-60s %d port registers %.3f ns, clock input to %s" [$gate getName] \
+      [llength $offsets] $offset [$best getName]]
+  }
+
+  # Then each port register still off the mean moves to a leaf below its own gate or root
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set candidates [leaf_nets $clock]
+  foreach entry $early_late {
+    set pin [lindex $entry 0]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set root [clock_root_net $net]
+    set vertex [lindex [$pin vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    if {![dict exists $arrival $clock slow]} continue
+    set latency [expr {[dict get $arrival $clock slow] * 1e9}]
+    if {abs($latency - $mean) <= $port_tap_tolerance || ![dict exists $candidates $root]} continue
+    lassign [$iterm getAvgXY] found x y
+    set wire [expr {$latency - [net_latency $net $clock]}]
+    set best [nearest_net [dict get $candidates $root] $x $y [expr {$mean - $wire}]]
+    if {$best eq "" || $best eq $net} continue
+    $iterm disconnect
+    $iterm connect $best
+    puts $record [format "  %-60s %.3f ns to %s" [get_full_name $pin] [expr {$latency - $mean}] [$best getName]]
+  }
+}
+close $record
+estimate_parasitics -placement
+repair_clock_slews $clock_slew_limit $clock_slew_buffer $clock_slew_bin cts_ports
 
 # Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1

@@ -31,9 +31,14 @@ report_stage_timing 5_1_grt_unrepaired
 # crashes (pointOffMacro) unless it has run once in this session.
 detailed_placement
 repair_clock_slews $clock_slew_limit $clock_slew_buffer $clock_slew_bin grt
+# The test controls are freed while the resizer runs, as in placement: held constant, their routed
+# branches into the delay-line wrappers were left at 0.8 ns of slew.
+set test_controls [get_ports [list $test_mode_port $scan_enable_port]]
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
+  unset_case_analysis $test_controls
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 $test_controls
   repair_timing -setup -skip_last_gasp -setup_margin $grt_setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   global_route -start_incremental -allow_congestion
