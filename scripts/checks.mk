@@ -9,7 +9,7 @@ IHP_NETLIST ?= build/correlator_ihp/1_synth.v
 NETLIST ?=
 CHECK_NETLIST_ARGUMENT := $(if $(NETLIST),$(NETLIST))
 
-.PHONY: scan-check reset-xcheck ihp-compare test-scan-check test-reset-xcheck test-ihp-compare \
+.PHONY: cell-count scan-check reset-xcheck ihp-compare test-scan-check test-reset-xcheck test-ihp-compare \
         check-floorplan-final project-checks test-check-floorplan-placed test-check-floorplan-routed
 
 scan-check:
@@ -23,15 +23,19 @@ ihp-compare: $(IHP_NETLIST)
 	  --work $(CHECKS_DIR)/ihp_compare --threads $(CHECKS_THREADS)
 
 # Final views, for make signoff
-# Every check runs whatever the others give, and the summary has one line for each. The clock report
-# holds no limit, so its line reads REPORT, or FAIL where it could not run. The final views
-# are taken as they are (make -o), because the clock report's rule would otherwise remake them from
-# synthesis on, and a missing final database fails the clock report for the same reason.
+# Every check runs whatever the others give, and the summary has one line for each. The clock
+# report and the cell count hold no limit, so their lines read REPORT, or FAIL where they could not
+# run. The final views are taken as they are (make -o), because the clock report's rule would
+# otherwise remake them from synthesis on, and a missing final database fails the clock report for
+# the same reason.
 FINAL_ODB := $(BUILD_DIR)/6_final.odb
 FINAL_NETLIST := $(BUILD_DIR)/6_final.v
-PROJECT_CHECKS := check-floorplan-final scan-check reset-xcheck ihp-compare clock-report
+PROJECT_CHECKS := check-floorplan-final scan-check reset-xcheck ihp-compare clock-report cell-count
 PROJECT_LOGS := $(CHECKS_DIR)/final
-SUMMARY_LINE := ^(All floorplan targets met|[0-9]+ floorplan targets missed|[0-9]+ passed, [0-9]+ failed|Worst clock-pin slew|FLOW FAILED|FAIL database)
+SUMMARY_LINE := ^(All floorplan targets met|Placed standard cells|[0-9]+ floorplan targets missed|[0-9]+ passed, [0-9]+ failed|Worst clock-pin slew|FLOW FAILED|FAIL database)
+
+cell-count:
+	$(FLOW_ENV) COUNT_ODB=$(FINAL_ODB) $(OPENROAD) scripts/cell_count.tcl
 
 check-floorplan-final:
 	$(FLOW_ENV) FLOORPLAN_ODB=$(FINAL_ODB) FLOORPLAN_ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl
@@ -49,7 +53,7 @@ project-checks:
 	    $(MAKE) --no-print-directory -o $(FINAL_ODB) $$check BUILD_DIR=$(BUILD_DIR) NETLIST=$(FINAL_NETLIST) \
 	      CLOCK_STAGE=6_final CHECKS_DIR=$(CHECKS_DIR) > $$log 2>&1; status=$$?; \
 	  fi; \
-	  result=PASS; if [ $$check = clock-report ]; then result=REPORT; fi; \
+	  result=PASS; case $$check in clock-report|cell-count) result=REPORT;; esac; \
 	  if [ $$status -ne 0 ]; then result=FAIL; failed=1; fi; \
 	  detail=$$(grep -E '$(SUMMARY_LINE)' $$log | tail -1); \
 	  printf '%s %-22s %s\n' $$result $$check "$${detail:-exit status $$status}" >> $(PROJECT_LOGS)/summary.txt; \
