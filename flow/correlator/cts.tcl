@@ -94,6 +94,20 @@ split_slow_clock_nets $clock_net_slew_limit $clock_root_buffer 1
 estimate_parasitics -placement
 split_slow_clock_nets $clock_net_slew_limit $clock_root_buffer 2
 
+# Clock gates that drive their subtree over a long wire
+# The wrapper instantiates sdlclkp_2, whose output read 1.03 ns of slew at ss on the global routes
+# where a gate sits far from its subtree's first buffer. Such gates take the four-times size.
+set resized_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+  set pin [sta::find_pin [string map {\\ ""} [$inst getName]]/GCLK]
+  if {$pin ne "NULL" && [get_property $pin slew_max] > $clock_gate_slew_limit} {
+    replace_cell [$inst getName] $clock_gate_strong_master
+    incr resized_gates
+  }
+}
+puts "Clock gates resized for slew: $resized_gates"
+
 # Root buffers
 # Each clock port drives one root buffer beside its pin, so that the port's driver sees a short
 # wire and the long wire to the tree is driven by a clkbuf_16. The tree builder skips a net that
@@ -277,13 +291,13 @@ proc net_latency {net clock} {
 }
 
 proc nearest_net {candidates x y target} {
-  global sram_clock_offset_weight
+  global port_tap_offset_weight
   set best ""
   set best_score 1e12
   foreach {net latency} $candidates {
     lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
     set distance [microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
-    set score [expr {$distance + abs($latency - $target) * $sram_clock_offset_weight}]
+    set score [expr {$distance + abs($latency - $target) * $port_tap_offset_weight}]
     if {$score < $best_score} {
       set best $net
       set best_score $score

@@ -121,12 +121,16 @@ set sram_clock_lead 0.4
 set sram_clock_reach 400.0
 # Port registers further than this from the mean latency at ss are moved in the tree
 set port_tap_tolerance 0.15
+set port_tap_offset_weight 5000.0
 # Setup keeps a margin for the routed wires, and hold one for extracted against estimated wires.
 set cts_setup_margin 0.2
 # Sign-off allows 150 ps at typical on every clock pin, about 0.3 ns at the slow corner.
 set clock_slew_limit 0.25
 # Tree nets above the leaves are held to this slew at ss, well inside the 0.75 ns limit
 set clock_net_slew_limit 0.5
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_2
+set clock_gate_strong_master sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_slew_limit 0.4
 set clock_slew_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_slew_bin 80.0
 set hold_margin 0.1
