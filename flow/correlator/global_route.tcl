@@ -39,6 +39,16 @@ for {set round 0} {$round < 2} {incr round} {
   unset_case_analysis $test_controls
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 $test_controls
+  # The resizer leaves clock nets alone, and a gate far from its subtree's first buffer read 1.03 ns
+  # at its output on the routes where placement had estimated under 0.4 ns.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+    set pin [sta::find_pin [string map {\\ ""} [$inst getName]]/GCLK]
+    if {$pin ne "NULL" && [get_property $pin slew_max] > $clock_gate_slew_limit} {
+      replace_cell [$inst getName] $clock_gate_strong_master
+      puts "Clock gate [$inst getName] resized for slew"
+    }
+  }
   repair_timing -setup -skip_last_gasp -setup_margin $grt_setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   global_route -start_incremental -allow_congestion
