@@ -12,6 +12,7 @@ all: place
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # The landing checks, run by .ci/run
 ci: model function check-floorplan early
