@@ -291,13 +291,16 @@ proc net_latency {net clock} {
 }
 
 proc nearest_net {candidates x y target} {
-  global port_tap_offset_weight
+  global port_tap_offset_weight port_tap_reach
   set best ""
   set best_score 1e12
   foreach {net latency} $candidates {
     lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
     set distance [microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
     set score [expr {$distance + abs($latency - $target) * $port_tap_offset_weight}]
+    if {$distance > $port_tap_reach} {
+      set score [expr {$score + 1e6}]
+    }
     if {$score < $best_score} {
       set best $net
       set best_score $score

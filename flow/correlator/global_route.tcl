@@ -57,6 +57,17 @@ for {set round 0} {$round < 2} {incr round} {
   global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 }
+# Hold repair in the last round strings delay cells along long wires, which read up to 8 ns of
+# slew at ss with nothing left to repair them, so the electrical repair runs once more.
+estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
+unset_case_analysis $test_controls
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_controls
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
+  -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 require_legal_placement 5_1_grt
 set macro_edge_rows {}
 set gcell [dbu $gcell_size]
