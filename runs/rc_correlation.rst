@@ -258,10 +258,20 @@ routes are longer than the detailed ones and the estimate then overstates the
 data paths. With the flow as built, a margin alone would have to be 0.31 ns at
 tt to catch the worst path, and it would be spent on every corner and endpoint.
 
+What the flow took
+------------------
+
+Commit c7147e3 takes the metal resistance from the ``RESOVER`` tables and the
+five cut resistances above. For typical capacitance it counts two neighbours,
+as the slow corner does, instead of scaling by the fitted factors. That reads
+about 0.85 to 0.9 of the extraction at tt as at ss, on the pessimistic side
+for setup, and keeps one rule for every corner. The fast corner takes two
+neighbours too.
+
 Not checked
 -----------
 
-The proposal was not built. No rebuild or sign-off run has yet shown that the
+The proposal was not built as written. No rebuild or sign-off run has yet shown that the
 repaired global routes pass hold at tt with it. The fast corner was not
 compared, and the ff SPEF was not read. There the factor of 2.0 rests on the
 min rules tables alone. The extraction merges wire pieces
