@@ -263,9 +263,9 @@ What the flow took
 
 Commit c7147e3 takes the metal resistance from the ``RESOVER`` tables and the
 five cut resistances above. For typical capacitance it counts two neighbours,
-as the slow corner does, instead of scaling by the fitted factors. That reads
-about 0.85 to 0.9 of the extraction at tt as at ss, on the pessimistic side
-for setup, and keeps one rule for every corner. The fast corner takes two
+as the slow corner does, instead of scaling by the fitted factors. The
+extraction then reads about 0.85 to 0.9 of the estimate at tt as at ss, on
+the pessimistic side for setup, and one rule serves every corner. The fast corner takes two
 neighbours too.
 
 Not checked
