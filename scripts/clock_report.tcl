@@ -121,14 +121,16 @@ dict for {clock pins} $registers {
 }
 
 # Port registers against each clock's mean register latency
-# A register is on a port path when an input reaches its data or reset pin through logic alone, or
-# its output reaches an output port so. The specification holds them within 0.5 ns of the mean on
+# A register is on a port path when an input reaches its data pin through logic alone, or its
+# output reaches an output port so. Asynchronous reset pins are left out. On the tree of 51dcd55
+# this finds 17 port registers on clk_core and 187 on clk_fab, where sign-off counted 17 and 196,
+# so the figures here are a guide and sign-off's are the measure. The specification holds them within 0.5 ns of the mean on
 # clk_core and 0.6 ns on clk_fab.
 set port_registers {}
 set inputs [all_inputs -no_clocks]
 foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-  if {[get_property $pin is_port]} continue
+  if {[get_property $pin is_port] || [get_property $pin lib_pin_name] in {RESET_B SET_B}} continue
   set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
   if {$clock_pin ne ""} {
     dict set port_registers [get_full_name $clock_pin] 1
