@@ -58,12 +58,16 @@ for {set round 0} {$round < 2} {incr round} {
     -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 }
 # Hold repair in the last round strings delay cells along long wires, which read up to 8 ns of
-# slew at ss with nothing left to repair them, so the electrical repair runs once more.
+# slew at ss with nothing left to repair them, so the electrical repair runs once more. It resizes
+# some of those delay cells to buffers, which took 0.35 ns of hold back on one path, so hold is
+# repaired after it.
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_controls
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
