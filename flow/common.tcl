@@ -87,12 +87,12 @@ proc set_rules_rc {corner rules neighbours} {
 }
 
 proc set_parasitic_models {} {
-  global platform_dir corners corner_rc via_resistance
+  global platform_dir corners corner_rc cut_resistance
   source $platform_dir/setRC.tcl
   foreach corner $corners {
     set_rules_rc $corner {*}$corner_rc($corner)
-    foreach {via resistance} $via_resistance {
-      set_layer_rc -corner $corner -via $via -resistance $resistance
+    foreach {via ohms} $cut_resistance {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
     }
   }
 }

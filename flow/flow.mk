@@ -90,15 +90,19 @@ $(BUILD_DIR)/4_cts.odb: flow/correlator/repair_mode.tcl $(BUILD_DIR)/4_3_capture
 	$(FLOW_ENV) REPAIR_MODE=func REPAIR_FROM=4_3_capture REPAIR_STAGE=4_cts \
 	  $(OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log flow/correlator/repair_mode.tcl
 
-# Global route, antennas, detailed route and fill
+# Global route, detailed route, hold ECO, antennas and fill
 $(BUILD_DIR)/5_1_grt.odb: flow/correlator/global_route.tcl $(BUILD_DIR)/4_cts.odb
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt.log flow/correlator/global_route.tcl
 
 $(BUILD_DIR)/5_2_droute.odb: flow/correlator/route.tcl $(BUILD_DIR)/5_1_grt.odb
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_droute.log flow/correlator/route.tcl
 
-$(BUILD_DIR)/5_route.odb: flow/correlator/antenna_fill.tcl $(BUILD_DIR)/5_2_droute.odb
-	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_route.log flow/correlator/antenna_fill.tcl
+# Hold ECO on the detailed routes, each mode timed on extracted parasitics
+$(BUILD_DIR)/5_3_eco.odb: flow/correlator/eco_hold.tcl constraints/correlator.sdc $(BUILD_DIR)/5_2_droute.odb
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco.log flow/correlator/eco_hold.tcl
+
+$(BUILD_DIR)/5_route.odb: flow/correlator/antenna_fill.tcl $(BUILD_DIR)/5_3_eco.odb
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_4_route.log flow/correlator/antenna_fill.tcl
 
 # Hand-off views: database, DEF, LEF abstract, netlist and constraints, then the GDS
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.lef $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc &: \

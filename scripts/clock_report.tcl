@@ -32,6 +32,10 @@ if {$routed} {
   foreach corner $corners {
     set spef $spef_dir/[file rootname [file tail $odb]]_$corner.spef
     if {![file exists $spef] || [file mtime $spef] < [file mtime $odb]} {
+      # Cut resistance as sign-off takes it, from the PDK's technology LEF
+      foreach {layer ohms} $cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      }
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file [lindex $corner_rc($corner) 0]
       write_spef $spef.tmp

@@ -2,7 +2,7 @@
 source flow/common.tcl
 source flow/correlator/setup.tcl
 set_thread_count $threads
-read_db $build_dir/5_2_droute.odb
+read_db $build_dir/5_3_eco.odb
 read_libraries
 set_dont_use $dont_use
 set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer

@@ -30,8 +30,10 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corner_rc(slow) [list $rc_rules_dir/rules.openrcx.sky130A.max.calibre 2]
 set corner_rc(typical) [list $rc_rules_dir/rules.openrcx.sky130A.nom.calibre 2]
 set corner_rc(fast) [list $rc_rules_dir/rules.openrcx.sky130A.min.calibre 2]
-# Via resistance in kohm as the extractor takes it; the platform's via3 is a ninth of it
-set via_resistance {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3}
+# Resistance of one cut in ohms, from the PDK's nominal technology LEF, as sign-off takes it. The
+# platform's LEF gives via3 and via4 a ninth and a sixty-fifth of it, and extracted hold then read
+# up to 8 ps off sign-off's.
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set sdc_file constraints/correlator.sdc
 set dont_use {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
@@ -153,3 +155,14 @@ set gcell_size 6.9
 # sample FIFO cross from the bottom channel; the detailed router is left to take them around.
 set route_overflow_allowed 50
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Hold ECO on the detailed routes
+# Antenna repair and fill after the ECO took 30 ps of hold on the trial, so the margin covers that.
+set eco_hold_margin 0.06
+set eco_setup_margin 0.1
+set eco_delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1}
+set eco_rounds 2
+# Port registers earlier than this at ss get a clock delay cell
+set eco_port_early 0.3
+set eco_clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}

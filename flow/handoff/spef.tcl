@@ -9,6 +9,10 @@ if {$corner ni $corners} {
 set_thread_count $threads
 read_db $build_dir/6_final.odb
 
+# Cut resistance as sign-off takes it, from the PDK's technology LEF
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file [lindex $corner_rc($corner) 0]
 
