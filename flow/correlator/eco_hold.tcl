@@ -188,7 +188,7 @@ set early_ports [early_port_registers]
 set cell_report [open $report_dir/${stage}_cells.rpt w]
 puts $cell_report [format "%-6s %-32s %-80s %s" round cell endpoint "func slack at slow, typical and fast, before -> after"]
 
-for {set round 1} {$round <= $eco_rounds && ([dict size $misses] || [llength $early_ports])} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses])} {incr round} {
   # Every unchanged cell held in place
   set held {}
   foreach inst [$block getInsts] {
@@ -272,6 +272,33 @@ for {set round 1} {$round <= $eco_rounds && ([dict size $misses] || [llength $ea
     }
     puts $cell_report [format "%-6d %-32s %-80s %s -> %s, setup at slow %s" $round [[$buffer getMaster] getName] \
                          $name $before $after $setup]
+  }
+  # Drivers still over the slew limit at ss take their family's strongest size. The resizer skips
+  # some drivers that the timer has not levelized, and one FFT select net read 0.77 ns.
+  if {$round == 1} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set pin [sta::find_pin [string map {\\ ""} [$driver getName]]]
+      if {$pin eq "NULL" || [get_property $pin slew_max] <= $slew_limit} continue
+      set inst [$driver getInst]
+      if {![regexp {^(.+_)(\d+)$} [[$inst getMaster] getName] -> stem size]} continue
+      foreach stronger {16 8 6 4 2} {
+        if {$stronger <= $size} break
+        if {[[ord::get_db] findMaster $stem$stronger] ne "NULL" && [llength [get_lib_cells -quiet */$stem$stronger]]} {
+          set before [get_property $pin slew_max]
+          replace_cell [$inst getName] $stem$stronger
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+              lappend changed_nets [$iterm getNet]
+            }
+          }
+          puts $cell_report [format "%-6d %-32s %-80s slew %.3f ns at ss" $round $stem$stronger [$inst getName] $before]
+          break
+        }
+      }
+    }
   }
   flush $cell_report
 
