@@ -164,6 +164,7 @@ proc early_port_registers {} {
 }
 
 proc clock_latency {pin clock} {
+  sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
   set arrival [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
   return [expr {[dict get $arrival $clock slow] * 1e9}]
