@@ -129,7 +129,9 @@ its reset value, ENABLE to 0, the interrupt cleared). The core sees ENABLE
 fall through its synchronizer, which aborts an integration in progress, and the
 core side of the host bridge drops a request of the old fabric session. The
 core keeps its active configuration and counters, and a commit that the core
-had already taken still applies.
+had already taken still applies. A done event that the core raises while it
+still sees the fabric in reset, or that is still crossing when ahb_hresetn
+falls, is dropped: DONE_COUNT counts it, but IRQ_STATUS.DONE is not set.
 
 The sample FIFO and the host bridge are each one reset unit: each side clears
 its pointers or handshake state, and its synchronized copy of the other side's
@@ -798,3 +800,160 @@ and expected results into ``tests/cases/``. The self-checking testbench
 compares every result word read over AHB with the model. Its runs are listed
 with what each covers in the testbench's own file header and in the design
 review table.
+
+Reset tests
+~~~~~~~~~~~
+
+The reset runs hold the block to the rules under Reset of one domain alone and
+Minimum reset lengths. Each reset is first applied alone while samples stream
+and an integration runs, with the first access issued in the first clk_fab
+cycle after the release. reset_min then applies every reset at its minimum
+length, alone and all three together, from a state drawn from its seed, and
+sweeps the resets over the transfers between the clocks. A crossing's
+transfer runs from the flip of its toggle or pointer through the two
+synchronizer stages and the receiver's copy register to the event that the
+receiver takes from it, and the sweeps assert a reset in every one of those
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Run
+     - What it checks
+   * - rst_core_n alone in mid-traffic
+     - reset_core
+     - A 500 ns reset at hop 62, in the second integration. While it is low,
+       STATUS, a result word and COMMIT get ERROR, and CONTROL and COMMIT are
+       answered normally. After it STATUS shows no sticky bit and no
+       integration, the fabric registers are unchanged, and the integrations
+       from a new commit and tick match the model (first hops 32 and 95).
+   * - rst_dig_n alone in mid-traffic
+     - reset_dig
+     - A reset of 25 samples at hop 62, in the second integration. While it
+       is low STATUS shows ABORTED and no integration, and CONTROL is served.
+       The numbering and the fill then restart, and the next integration
+       matches the model (first hop 32 of the new numbering).
+   * - ahb_hresetn alone in mid-traffic
+     - reset_fab
+     - A reset of three samples at hop 62, during an integration. Every
+       fabric register then reads its reset value and irq_done is low, while
+       the core sees ENABLE fall, sets ABORTED and keeps DONE_COUNT. The
+       integration after a new enable and tick matches the model (first hop
+       66).
+   * - Access in the first cycle after rst_core_n
+     - reset_core, reset_min
+     - Core reads are issued in the first clk_fab cycle after every release.
+       They may get ERROR only while the host side still sees the reset (up
+       to seven clk_fab cycles). In the sweeps of reset_min they alternate
+       between DONE_COUNT and STATUS, so a stale reply would show as the other
+       register's value.
+   * - Access in the first cycle after rst_dig_n
+     - reset_dig, reset_min
+     - A core read and a register write in the first clk_fab cycle after the
+       release are served normally. The sample on the third clk_dig edge is
+       sample 0, which the model's spectra after the reset depend on, and
+       the first sweeps of reset_min count the blanked samples after each
+       release exactly.
+   * - Access in the first cycle after ahb_hresetn
+     - reset_fab, reset_min, ahb
+     - A write and a read of DELAY3 in the first clk_fab cycle after each
+       release in reset_fab and ahb, and after most of those in reset_min.
+       reset_min also issues a commit and six core reads from each of
+       the first six clk_fab cycles after the release, at five phases of
+       clk_fab against clk_core, while the core may still see the fabric in
+       reset. Every read must return its own register.
+   * - Each reset at its minimum length, alone, from a random state
+     - reset_min
+     - 25 core and 25 digitizer resets of 250 ns, released at 2.5 ns steps
+       across a clk_dig period, after random shadow registers, INT_LENGTH,
+       IRQ_ENABLE and ENABLE, a commit left pending, a random tick and random
+       core reads. Each is followed by an exact count of blanked samples and a
+       new commit, and each core reset by the core's reset values. 113
+       ahb_hresetn pulses of exactly four clk_fab periods follow in the sweeps
+       below.
+   * - All three resets together at their minimum lengths
+     - reset_min
+     - 13 releases of all three resets together, at 5 ns steps across a
+       clk_dig period, with the reset values and blank counts after each.
+       The model's case then applies the three together just before hop 213,
+       and the integration after them matches the model.
+   * - A reset in each cycle of a FIFO pointer transfer
+     - reset_min
+     - The core and digitizer resets above are asserted at 2.5 ns steps
+       across a clk_dig period while words pass through the FIFO, which meets
+       both Gray pointers in every stage of their synchronizers. A release
+       cannot meet a pointer in flight, because both pointers stay at zero
+       until both sides have seen the release. After a core reset the write
+       side waits for its flag to fall, and after a digitizer reset its first
+       write comes on the third clk_dig edge, when the core has already seen
+       the release.
+   * - A reset in each cycle of a commit or read handshake
+     - reset_min
+     - rst_core_n is asserted at 2.5 ns steps over the 220 ns of a clearing
+       commit followed by a STATUS read (88 points), and ahb_hresetn in each
+       of the 12 clk_fab cycles after the commit, at five phases against
+       clk_core (60 points). Together they meet the request and acknowledge
+       toggles in every stage. After each, six alternating core reads return
+       their own registers, COMMIT reads 0 and the next clear is taken. After
+       ahb_hresetn the clear must also take effect (BLANK_COUNT3 falls).
+   * - A reset in each cycle of a done toggle
+     - reset_min
+     - One-frame integrations complete once a hop. ahb_hresetn is asserted in
+       each clk_fab cycle from 13 before to 2 after the edge on which irq_done
+       rises, and at seven 2.5 ns steps inside the cycle in which the toggle
+       flips. rst_core_n is asserted in five of those cycles and at two
+       points inside that cycle. IRQ_STATUS and DONE_COUNT are read every
+       hop. Only the completion at the reset may go without DONE, OVERRUN
+       never sets, and the block starts again from a tick on the same hop
+       grid.
+       After a core reset no done event appears while the lines fill, and the
+       first completion reads DONE_COUNT 1.
+
+Logic that no port stimulus reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check draws faults from every module. A few of them change nothing
+that the ports can show in a run of any practical length. They are listed
+here, so that a survivor in this table is expected and one outside it is a
+gap in the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Reason
+   * - DONE_COUNT bit 31
+     - DONE_COUNT counts completions modulo 2^32 and is cleared only by a core
+       reset and by COMMIT[1]. Bit 31 first rises at the 2^31st completion.
+       An integration takes at least one 2 us frame, so this needs at least
+       4,295 s of operation (3.4 x 10^11 clk_core cycles). The testbench
+       checks the increment on the low bits only.
+   * - Cross-multiplier operands beyond 16,384 in magnitude
+     - Every rotated component stays between -16,380 and 16,380. Bin 0 is
+       never rotated and is bounded by the real split, and the other bins
+       stay near 10,500 or below for 8-bit samples. The Booth digits that
+       only a larger operand produces therefore never occur (for example
+       bits 15:13 = 101 in the top digit of the auto lane). The most negative
+       component that the reference model gives in a search over bin 0 and
+       full-scale sign patterns at every bin, phase and rotation is -16,376.
+       The search is not a proof.
+   * - The value of a missing word in the window buffer, and the hop lengths
+       that the scheduler keeps for a running frame
+     - Only a hop that received fewer than 32 words has missing positions,
+       and a frame with such a hop is not clean. A clean frame has both slots
+       complete, so both kept lengths are 32. The FFT output of a block
+       depends only on that block's 64 samples, and the corner turn drops
+       every frame that is not accumulated, so neither value can reach a
+       product or a counter.
+   * - The FFT fill length after a core reset
+     - The FFT marks its output valid 74 valid input cycles after a core
+       reset. These cycles fall in the first frame after the reset, which is
+       never clean, because no hop is filled until 1,023 samples have been
+       popped. The corner turn counts blocks on position 63, so a longer fill
+       that still ends inside the first block changes nothing at the ports.
+
+The FIFO's hop-number bit 15 is reached by fifo_overflow, which runs the
+digitizer alone past hop 0x9010 and then moves the first word of a hop
+through all eight FIFO entries with core resets released at successive
+samples.

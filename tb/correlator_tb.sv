@@ -9,8 +9,9 @@
 //   commit_every_frame  new delays and slopes every two hops, one-frame integrations, DISCARD_COUNT
 //   blanked             dig_valid[2] low for 66 hops, zero auto of telescope 2, BLANK_COUNT2
 //   dig_fast            clk_dig 1% fast, one-frame integrations checked by first hop, SKIP_COUNT > 0
-//   fifo_overflow       clk_dig at 50 MHz: FIFO_OVERFLOW and no integration; then hop numbers past 0x1000
-//                       and a 50 MHz burst inside an integration: ABORTED, the next integration unchanged
+//   fifo_overflow       clk_dig at 50 MHz: FIFO_OVERFLOW and no integration; then hop numbers past 0x9000,
+//                       a 50 MHz burst inside an integration (ABORTED, the next integration unchanged), and
+//                       core resets released at eight successive samples of a hop, INT_FIRST_HOP after each
 //   ahb                 every response and register of the interface, transfers in the first cycle
 //                       after ahb_hresetn, commit handshake, interrupt, abort, counter clear, bin 0 of
 //                       constant levels, test mode clocks, and minimum core resets in test mode with
@@ -20,7 +21,10 @@
 //   reset_fab           ahb_hresetn mid-run, first transfer after it, register reset values, re-enable
 //   reset_min           each reset at its minimum length, alone and together, from a random state (+seed),
 //                       released across a FIFO pointer transfer and a bridge handshake with exact sample
-//                       counts, then the model's case of minimum-length resets
+//                       counts, then the model's case of minimum-length resets, then minimum-length resets
+//                       swept over the commit, read and done handshakes: rst_core_n every 2.5 ns and
+//                       ahb_hresetn in every clk_fab cycle at five phases against clk_core, requests
+//                       from each cycle after ahb_hresetn, DONE and DONE_COUNT accounted every hop
 // Every run also checks the AHB protocol on the slave outputs and the response of every transfer.
 `timescale 1ns/1ps
 
@@ -1366,6 +1370,7 @@ module correlator_tb;
   endtask
 
   `include "correlator_tb_directed.svh"
+  `include "correlator_tb_reset.svh"
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1384,7 +1389,10 @@ module correlator_tb;
         stream_source = SOURCE_COUNT;
         run_ahb();
       end
-      "reset_min": run_reset_min();
+      "reset_min": begin
+        run_reset_min();
+        run_reset_crossings();
+      end
       "workload", "max_delay", "nyquist", "commit_every_frame", "blanked", "dig_fast", "fifo_overflow",
       "reset_core", "reset_dig", "reset_fab": begin
         load_case(1'b1);

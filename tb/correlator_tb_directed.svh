@@ -710,6 +710,7 @@
 
   task automatic sweep_fab_reset(input int cycles);
     logic [31:0] count;
+    realtime     asserted;
     string       what = $sformatf("ahb_hresetn %0d cycles into a result read", cycles);
     read_core(DONE_COUNT, count, what);
     bus_acquire(1'b1);
@@ -721,10 +722,12 @@
         repeat (cycles) @(posedge clk_fab);
         #1.0;
         ahb_hresetn = 1'b0;
+        asserted = $realtime;
         mirror_reset();
       end
     join
-    fab_cycles(FAB_RESET_MIN_CYCLES - 1);
+    // The read may end before the reset, so the minimum length counts from the assertion
+    while ($realtime < asserted + FAB_RESET_MIN_CYCLES * fab_period - 0.5) fab_cycles(1);
     release_fabric_with_access();
     bus_list = {};
     bus_list.push_back(transfer(1'b0, DONE_COUNT, 32'h0));
@@ -891,7 +894,7 @@
     bus_release();
   endtask
 
-  localparam int FAST_HOP = 16'h1010;
+  localparam int FAST_HOP = 16'h9010;
 
   task automatic overflow_during_integration();
     int          tick_hop;
@@ -904,9 +907,9 @@
     stream_source = SOURCE_HOP_PATTERN;
     dig_running = 1'b1;
     dig_period = 62.5;
-    watchdog_ns = $realtime + 2_000_000.0;
+    watchdog_ns = $realtime + 4_000_000.0;
 
-    // Hop numbers with bit 12 set
+    // Hop numbers with bits 15 and 12 set
     skip_to_sample(FAST_HOP * 32);
 
     for (int i = 0; i < 4; i++) begin
@@ -962,4 +965,33 @@
       end
     end
 
+    first_hop_through_each_entry();
+  endtask
+
+  // A core reset restarts the FIFO's write pointer while the sample index runs on, so releasing it
+  // at eight successive samples of a hop passes the first-of-hop words through each of the eight
+  // entries in turn. Every release is followed by a one-frame integration whose first hop, with
+  // bit 15 set, is checked.
+  task automatic first_hop_through_each_entry();
+    int          release_t;
+    int          tick_hop;
+    logic [31:0] count;
+    string       what;
+    for (int offset = 0; offset < 8; offset++) begin
+      what = $sformatf("core reset released %0d samples into a hop", offset);
+
+      // Count clk_dig edges here, because wait_for_t returns at once after the case stream has stopped
+      release_t = (current_t() / 32 + 2) * 32 + offset;
+      while (current_t() < release_t - 5) @(negedge clk_dig);
+      rst_core_n = 1'b0;
+      while (current_t() < release_t) @(negedge clk_dig);
+      rst_core_n = 1'b1;
+      committed_length = 16'd1;
+
+      wait_ns(1_000.0);
+      tick_hop = current_t() / 32;
+      pulse_tick();
+      wait_done_count(32'h0, 100_000.0, what, count);
+      check_first_hop(tick_hop, 1, what);
+    end
   endtask
