@@ -155,8 +155,14 @@ stage reads the previous stage's database and writes its own under
    * - clock trees, repair in func, shift and capture
      - ``flow/correlator/cts.tcl``
      - ``4_cts.odb``
-   * - global route, detailed route, antenna repair
+   * - global route and repair on it, detailed route
      - ``flow/correlator/global_route.tcl``, ``flow/correlator/route.tcl``
+     - ``5_1_grt.odb``, ``5_2_droute.odb``
+   * - hold ECO on the detailed routes
+     - ``flow/correlator/eco_hold.tcl``
+     - ``5_3_eco.odb``
+   * - antenna repair, tie cells cleared of diodes, fill
+     - ``flow/correlator/antenna_fill.tcl``
      - ``5_route.odb``
    * - fill, final netlist, DEF, GDS, LEF abstract
      - ``flow/correlator/final.tcl``
@@ -165,3 +171,62 @@ stage reads the previous stage's database and writes its own under
 The floorplan check (``scripts/check_floorplan.tcl``) holds the placed
 database to the floorplan targets: utilization, outline ratio, keep-out, pin
 sides, macro orientation and spacing, and the signal layers.
+
+Clock trees
+-----------
+
+Each clock port drives one clkbuf_16 beside its pin, and the tree builder
+takes clk_core from there and clk_dig and clk_fab from their clock
+multiplexers. Every clock gate gets a subtree of its own, and the builder
+delays the free branches to the latency of the gated ones. The tree wires run
+on met3 and met4, where a clkbuf_16 drives 800 um with little slew (about
+0.23 ohm and 0.2 fF per um at ss), so the builder places a buffer every
+800 um and uses only clkbuf_8 and clkbuf_16. Buffers every 100 um, as in the
+first two full runs, put clk_core's mean insertion delay at 8.3 ns at ss,
+two thirds of the period, and 5% of that on the unshared branches ate the
+hold and skew budget. With 800 um it is 4.9 ns at the tree stage.
+
+The builder stops dividing a region at 15 sinks, however far apart they are.
+The 372 ungated clk_core registers are spread over the die, so a few of its
+last-level nets spanned 1.7 mm and read up to 1.1 ns of slew at ss. The
+script cuts each tree net over 0.5 ns in two across its longer side, with a
+buffer at the middle of each half (14 nets). Clock gates whose output is
+slow take sdlclkp_4, at the tree stage and again on the global routes.
+
+The SRAM clock pins and the clock multiplexers' test inputs leave the tree
+while it is built. An SRAM pin then joins a sink leaf within 400 um whose
+latency is 0.4 ns ahead of the registers' mean, since it gets a slew buffer
+of its own. A port register more than 0.15 ns from its clock's mean moves to
+a sink leaf within 300 um below the same gate or root, and a gate whose port
+registers are early or late on average takes its clock input from another
+net, so that no register changes its clock or its enable. Clock pins over
+0.25 ns of slew at ss get a clkbuf_8 at the centroid of their group.
+
+Port registers that the tree still leaves more than 0.3 ns early on the
+extracted routes get a clock delay cell in the hold ECO.
+
+Hold ECO
+--------
+
+The global-route repair holds hold to a 0.1 ns margin on estimated wires. The
+wire RC follows the extraction rules' ``RESOVER`` tables and the PDK's cut
+resistance, which brought the estimate of the ten worst hold paths at tt
+within 0.07 ns of the extraction on average (``runs/rc_correlation.rst``).
+What extraction still finds is fixed on the detailed routes by
+``eco_hold.tcl``. It times func, shift and capture at every corner, each mode
+in an openroad session of its own on extracted parasitics, and puts the
+smallest delay cell that clears a 0.06 ns margin before each endpoint,
+stepping back where setup at ss would fall under 0.1 ns. Only the new and
+changed nets are routed again, by incremental global and detailed routing.
+The editing session never extracts, because OpenRCX rewrites every wire in a
+form that the detailed router then reads with diagonal segments (DRT-1010).
+
+Accumulator row
+---------------
+
+The accumulator banks sit in one row along the top edge, and the east bank's
+read-modify-write wires and clock branch reach about 1.5 mm. On the global
+routes of this pass the worst setup paths are the AHB read data output, the
+frame scheduler's counters, the window multiplier and the phase rotator's
+sums, and no accumulator path is among them, so the row stays where it is.
+Which branch sets the tree's latest registers was not traced.
