@@ -134,8 +134,12 @@ run (``+test=NAME``) or flow run that covers each one.
        the latency that aligns the three trees. Hold is repaired in func,
        shift and capture at the fast corner after the tree.
      - capture hold after the tree in ``runs/route_first.rst`` (+0.100 ns with
-       wires estimated from placement); the routed sign-off run in capture
-       is still to come
+       wires estimated from placement); both routed sign-off runs timed
+       capture on extracted wires. In the rebuild of 51dcd55
+       (``runs/signoff_second.rst``) capture setup passes at every corner
+       and capture hold passes at ss (+0.095 ns), but misses at tt
+       (-0.091 ns) and ff (-0.068 ns) on the same window-buffer paths as
+       func, which is open in the sign-off pending list
    * - C1
      - The locked cell ceiling of 76,000 lets synthesis reach 114,000 cells
        before the size check fails.
