@@ -338,6 +338,8 @@ proc repair_clock_slews {limit buffer_master bin_size tag} {
   set block [ord::get_db_block]
   set bin [dbu $bin_size]
   set groups {}
+  set resized 0
+  set to_resize [dict create]
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       if {![regexp {^(CLK|clk0|clk1)$} [[$iterm getMTerm] getName]]} continue
@@ -345,6 +347,13 @@ proc repair_clock_slews {limit buffer_master bin_size tag} {
       if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
       set pin [get_pins -quiet [string map {\\ ""} [$iterm getName]]]
       if {$pin eq "" || [get_property $pin slew_max] <= $limit} continue
+      # A pin behind an earlier round's slew buffer gets that buffer at the largest size, not a second
+      # buffer in series: two in series left the telescope shadow registers 0.86 ns late at ss.
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match clock_slew_* [$driver getName]] && [[$driver getMaster] getName] ne $::clock_root_buffer} {
+        dict set to_resize [$driver getName] 1
+        continue
+      }
       lassign [$iterm getAvgXY] found x y
       dict lappend groups [list [$net getName] [expr {$x / $bin}] [expr {$y / $bin}]] [list $pin $x $y $iterm]
     }
@@ -366,6 +375,10 @@ proc repair_clock_slews {limit buffer_master bin_size tag} {
     [[lindex $sinks 0 3] getNet] setSigType CLOCK
     incr index
   }
-  puts "Clock-pin slews over $limit ns: [dict size $groups] groups, $index buffers ($tag)"
+  foreach name [dict keys $to_resize] {
+    replace_cell $name $::clock_root_buffer
+    incr resized
+  }
+  puts "Clock-pin slews over $limit ns: [dict size $groups] groups, $index buffers, $resized buffers resized ($tag)"
   return $index
 }
