@@ -136,10 +136,10 @@ run (``+test=NAME``) or flow run that covers each one.
      - capture hold after the tree in ``runs/route_first.rst`` (+0.100 ns with
        wires estimated from placement); both routed sign-off runs timed
        capture on extracted wires. In the rebuild of 51dcd55
-       (``runs/signoff_second.rst``) capture setup passes at every corner
-       and capture hold passes at ss (+0.095 ns), but misses at tt
-       (-0.091 ns) and ff (-0.068 ns) on the same window-buffer paths as
-       func, which is open in the sign-off pending list
+       (``runs/signoff_second.rst``) capture hold missed at tt (-0.091 ns)
+       and ff (-0.068 ns). In the third full run (``runs/signoff_third.rst``,
+       7eadc88), after the hold ECO, capture setup and hold pass at every
+       corner (hold +0.060 ns at ff, +0.124 ns at tt)
    * - C1
      - The locked cell ceiling of 76,000 lets synthesis reach 114,000 cells
        before the size check fails.

@@ -9,10 +9,12 @@ notes give the chip team what it needs to instantiate, place, route, power and
 test it. The block's function and registers are in the specification and the
 interface specification. Only the interface is repeated here.
 
-The figures come from the rebuild of ``51dcd55``, the last complete build
-(run record *Second full sign-off run*), read from its reports and from its
-final database. That build is routed and streamed to GDS but is **not signed
-off**. What is still open is listed at the end.
+The figures come from the rebuild of ``51dcd55`` (run record *Second full
+sign-off run*), read from its reports and from its final database. The third
+full run (commit ``7eadc88``, run record *Third full sign-off run*) rebuilt the
+clock trees and fixed hold by an ECO on the detailed routes. Its figures are
+in the README, and the open items at the end follow it. Pins, grid, scan and
+port budgets did not change between the two. Neither build is **signed off**.
 
 
 Instantiation
@@ -514,19 +516,16 @@ same 1,072 result words in the rebuild of ``51dcd55``.
 Open items
 ----------
 
-The rebuild of ``51dcd55`` ends with SIGNOFF FAIL, with 26 checks passed and 3
-failed. The misses stand in ``signoff/pending`` and in the README.
+The third full run ends with SIGNOFF FAIL, with 27 checks passed and 2
+failed. Setup, hold in every mode and corner, clock-pin slew, DRC, LVS,
+antennas and IR drop pass. The misses stand in ``signoff/pending`` and in the
+README.
 
-- Hold after extraction misses at tt by up to 0.091 ns (7 endpoints) and at ff
-  by up to 0.068 ns (13 endpoints) in every mode. A delay-cell ECO on the
-  routed database could not be routed and is not in the flow.
-- At ss, port registers sit up to 0.704 ns from the mean clock arrival on
-  clk_core (0.5 ns allowed) and up to 0.861 ns on clk_fab (0.6 ns allowed).
-  The port paths themselves meet their budgets with each register's own
-  arrival (see Port timing).
-- 7 of 11,273 clock pins see more than 150 ps of slew at tt (152.96 ps at
-  worst), and 129 pins exceed the 0.75 ns slew limit at ss (1.165 ns at worst,
-  at the inputs of clock-pin slew buffers and on scan-enable branches).
+- At ss, port registers sit up to 0.756 ns from the mean clock arrival on
+  clk_fab in func (0.6 ns allowed), and up to 1.579 ns on clk_core in shift
+  and capture (1.5 ns allowed). clk_core in func passes (0.327 ns).
+- 19 pins exceed the 0.75 ns slew limit at ss (0.877 ns at worst), at register
+  file inputs behind antenna diodes.
 - DRC did not check density, and the router's checker skips some
   LEF58_ENCLOSURE rules of the kit's LEF.
 - The SRAM figures listed above stay estimates while the macros have only a

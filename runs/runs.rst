@@ -108,3 +108,39 @@ column.
      - DRC, LVS and antennas pass
      - 711,226
      - signoff_second.rst
+   * - third run, try 1 (800 um tree buffers, split tree nets, port taps, RESOVER wire RC)
+     - global route
+     - +0.092
+     - 0
+     - +0.100
+     - 67 gcells, all at SRAM edges
+     - not run
+     - not recorded
+     - signoff_third.rst
+   * - third run, try 2 (gates resized on slow outputs)
+     - global route
+     - +0.028
+     - 0
+     - +0.100
+     - 82 gcells, all at SRAM edges; 56 slew misses
+     - not run
+     - not recorded
+     - signoff_third.rst
+   * - third run, try 3 (last electrical repair after hold)
+     - global route, stopped at the timing gate
+     - +0.022
+     - 0
+     - -0.253 (tt)
+     - 78 gcells, all at SRAM edges
+     - not run
+     - not recorded
+     - signoff_third.rst
+   * - third full sign-off run, 7eadc88 (800 um tree, RESOVER wire RC, hold ECO)
+     - GDS and every sign-off check
+     - +0.629 (extracted, ss)
+     - 0
+     - +0.060 (ff), +0.124 (tt)
+     - 78 gcells, all at SRAM edges
+     - DRC, LVS and antennas pass
+     - 702,988
+     - signoff_third.rst

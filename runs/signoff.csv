@@ -1,15 +1,15 @@
 name,figure,value
 correlator,bench_cycles_per_bin_set,5
-correlator,cell_area_um2,711226
+correlator,cell_area_um2,702988
 correlator,core_area_um2,6.15144e+06
 correlator,die_area_um2,6.25906e+06
-correlator,excepted_endpoints,1138
+correlator,excepted_endpoints,1134
 correlator,exceptions,20
-correlator,hold_slack_ns,-0.091231
+correlator,hold_slack_ns,0.059835
 correlator,max_delays_ns,35
 correlator,period_ns,12.5
-correlator,power_mw,148.501
-correlator,setup_slack_ns,0.76069
+correlator,power_mw,145.324
+correlator,setup_slack_ns,0.628821
 correlator,synth_cells,35474
-correlator,timed_endpoints,73799
-correlator,wire_length_um,2.59839e+06
+correlator,timed_endpoints,73797
+correlator,wire_length_um,2.58124e+06

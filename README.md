@@ -11,97 +11,131 @@ that the host reads over AHB-Lite. The block shipped on IHP SG13G2 and is
 implemented here on sky130 (sky130hd) at 80 MHz with ten SRAM macros. The same
 RTL is synthesized for IHP SG13G2 as the reference.
 
-<img src="runs/route_51dcd55.png" width="480" alt="Routed layout of 51dcd55: delay lines along the bottom, corner-turn banks in the middle, accumulator banks at the top right, keep-out at the lower right">
+<img src="runs/route_7eadc88.png" width="480" alt="Routed layout: delay lines along the bottom, corner-turn banks in the middle, accumulator banks along the top, keep-out at the lower right">
 
-The block is **not signed off**. It is routed and streamed to GDS at full
-size, and the complete `signoff run` of the rebuild of `51dcd55`
-(`runs/signoff_second.rst`) passes 26 checks, DRC, LVS, antennas, the
-equivalence and RTL checks, crossings and static IR drop among them, with
-setup met by +0.761 ns at ss. Three checks fail and stand in
-`signoff/pending` with their figures: hold at tt and ff (by up to 0.091 ns),
-the port-register skew and a few clock-pin slews, and the slew at the input of
-some clock slew buffers and scan-enable branches.
+The block is **not signed off**. The third full run (built and checked at
+commit `7eadc88`, `runs/signoff_third.rst`) is routed and streamed to GDS at
+full size, and `signoff run` passes 27 checks, DRC, LVS, antennas, setup and
+hold in every mode and corner, equivalence, crossings and static IR drop
+among them. Two checks fail, with their rows in `signoff/pending`: the
+port-register skew of clk_fab in func (0.756 ns against 0.6) and of clk_core
+in shift and capture (1.579 ns against 1.5), and 19 pins over the 0.75 ns
+slew limit at ss behind antenna diodes. The run's verdict is SIGNOFF FAIL
+rather than OPEN, because the pending list still held a row for the
+clock-pin slew, which now passes (140.9 ps against 150 ps at tt). That row
+has since been removed, and `signoff run --only clocks,electrical` on the same
+build with the updated list reads open for both checks.
 
-**RTL freeze** is declared at commit `11d2867`, the last change to `rtl/`,
-whose RTL every run of this pass has used. Later RTL changes each need a
-reason from a report, a review finding or a failing test, recorded in the
-commit message. The outline is fixed from this pass at a 1.5:1 rectangle:
-die 3,064.08 x 2,042.72 um (6.259 mm2), core 3,043.82 x 2,020.96 um
-(6.151 mm2), measured utilization 46.33% routed.
+**RTL freeze** is at commit `11d2867`, the last change to `rtl/`. The outline
+is fixed in the flow's settings and in the locked limits: die 3,064.08 x
+2,042.72 um (6.259 mm2), core 3,043.82 x 2,020.96 um (6.151 mm2).
 
 ## Targets and results
 
-The figures come from the rebuild of `51dcd55` (`runs/signoff_second.rst`,
-recorded in `runs/signoff.csv`) unless the row names another run.
+The figures come from the third full run, built and checked at commit
+`7eadc88` (`runs/signoff_third.rst`, recorded in `runs/signoff.csv`), unless the
+row names another run. Figures marked *estimate* rest on the SRAM macros'
+typical-only Liberty view: every timing path through a macro, the macros'
+power (5 mW each, as the specification sets for IR analysis) and the IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, func, shift and capture | >= 0 ns at 12.5 ns | +0.761 ns | `make signoff` |
-| Hold, all corners and modes | >= 0 ns | -0.091 ns at tt (7 endpoints), -0.068 ns at ff (13), met at ss (open) | `make signoff`; `signoff/pending` |
-| Slew, capacitance, fanout | 0.75 ns slew | 129 pins over at ss, worst 1.165 ns (open); capacitance and fanout met | `make signoff` |
-| Port-register skew | 0.5 ns clk_core, 0.6 ns clk_fab | 0.704 and 0.861 ns at ss (open) | `make signoff` |
-| Clock-pin slew, typical | 150 ps | 152.96 ps, 7 of 11,273 pins over (open) | `make signoff` |
-| DRC, LVS, antennas, routing | clean | all pass; met1 to met4 for signals | `make signoff` |
-| Static IR drop | 3% per rail | passes | `make signoff` |
-| Power | estimate | 148.5 mW | `make signoff` |
-| Equivalence and RTL check | pass | pass (rtl: 31 of 34,023 points on random cycles) | `make signoff` |
-| Clock-domain crossings, structure | pass | pass in func and capture | `make signoff` |
+| Setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, func, shift and capture | >= 0 ns at 12.5 ns | +0.629 ns (*estimate* where a path touches a macro) | `make signoff` |
+| Hold, every mode at ss, tt and ff | >= 0 ns | +0.060 ns at ff, +0.124 ns at tt (*estimate* where a path touches a macro) | `make signoff` |
+| Slew, capacitance, fanout | 0.75 ns slew | 19 pins over at ss, worst 0.877 ns behind an antenna diode (open); met at tt and ff; capacitance and fanout met | `make signoff` |
+| Port-register skew | 0.5 ns clk_core, 0.6 ns clk_fab (1.5 ns on the 50 ns test clock) | clk_core 0.327 ns in func; clk_fab 0.756 ns at ss in func (open); clk_core 1.579 ns at ss in shift and capture (open) | `make signoff` |
+| Clock-pin slew, typical | 150 ps | 140.9 ps, 0 of 11,273 pins over | `make signoff` |
+| Clock insertion delay | (report) | clk_core mean 4.80 ns at ss, 2.70 ns at tt; 8.16 ns at ss in the rebuild of `51dcd55` | `make signoff` |
+| DRC, LVS, antennas, routing | clean | all pass; met1 to met4 for signals, 0 router violations | `make signoff` |
+| Static IR drop | 3% per rail | 0.037% on VDD, 0.039% on VSS (*estimate*) | `make signoff` |
+| Power | (report) | 145.3 mW on the workload at tt, of it 80.6 mW in the macros (*estimate*) | `make signoff` |
+| Equivalence and RTL check | pass | pass (rtl: 32 of 34,023 points on random cycles) | `make signoff` |
+| Clock-domain crossings, structure | pass | pass | `make signoff` |
 | Sustained throughput | 5.0 core cycles per bin set | 5.00 | bench `+test=workload` |
-| Bench against the reference model | every run passes | 12 of 12 runs pass | `signoff --only bench` |
-| Coverage, lines and branches | 90% | 99.74% and 99.26%, no exclusion | `signoff --only coverage` (commit `89f286f`) |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, control 18 of 20 | `signoff --only mutants` |
-| IHP reference: same RTL on SG13G2 | synthesizes, bench passes | lock, design, size, bench and coverage pass | `signoff run signoff/correlator_ihp.toml` in `make signoff` |
+| Bench against the reference model | every run passes | 12 of 12 runs pass | `make signoff` |
+| Coverage, lines and branches | 90% | 99.74% and 99.26%, no exclusion | `make signoff` |
+| Mutants | 85%, and 70% in control | 27 of 30 (90%), control 18 of 20 (90%) | `make signoff` |
+| IHP reference: same RTL on SG13G2 | synthesizes, bench passes | lock, design, size, bench and coverage pass (76,868 cells) | `signoff run signoff/correlator_ihp.toml` in `make signoff` |
 | IHP and sky130 netlists give equal spectra | bit-identical | 1,072 of 1,072 workload words equal (final sky130 netlist) | `make project-checks` |
-| Cell count | about 38,000 placed | 35,474 synthesized (ten macros included), 1,254 tie cells added in placement | `make signoff` |
-| Outline | 1.5:1, 46% utilization | 3,064.08 x 2,042.72 um, 46.33% routed | `make project-checks` |
+| Placed standard cells | about 38,000 | 49,059 (44,413 logic, 1,254 ties, 3,392 antenna diodes), taps and fill not counted; 35,474 synthesized | `make project-checks` |
+| Outline | 1.5:1, 46% utilization | 3,064.08 x 2,042.72 um, 46.19% routed | `make project-checks` |
 | Keep-out | lower-right square, a quarter of the height | 510.68 um, no cells, rows, grid shapes or signal shapes below met4 | `make project-checks` |
 | Pin sides, macro orientation and spacing, signal layers | as specified | all met | `make project-checks` |
 | Scan | eight chains, balanced within one flip-flop | 8 chains of 1,409 and 1,410, every chain returns its pattern on the final netlist | `make project-checks` |
 | Four-state reset | no control output unknown after each reset | 44 of 44 | `make project-checks` |
+| Hand-off views | built and checked | GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, RTL lists, IHP netlist; every view check passes | `make handoff handoff-check` |
 
-## Status
+## Release 1.0
 
-Closed: the specification and interface, the bit-exact reference model and
-its twelve bench cases, the full RTL at 64 points with all ten macros (frozen
-at `11d2867`), the testbench (written from the specification by someone other
-than the RTL's author), coverage and mutants in CI, the synthesis for both
-kits, the constraints for the func, shift and capture modes, the floorplan
-and outline, scan chains, clock trees, routing with antenna repair, fill, GDS
-and the LEF abstract, `make signoff` with the project's checks, and the first
-two full sign-off runs (`runs/signoff_first.rst`, `runs/signoff_second.rst`).
+Release 1.0 is **not declared**: `signoff run --release` admits nothing
+open, and two checks are open. What a release will hold is in place and was
+built from the third full run:
 
-Open:
+- the sky130 GDS and the LEF abstract, with the keep-out left open on met1 to
+  met3 for the chip's process monitor and met5 obstructed only on the grid's
+  straps;
+- Liberty timing models at ss, tt and ff, the routed netlist with and without
+  supplies, SPEF at each corner and the SDC of each mode (func, shift,
+  capture);
+- the per-kit wrapper layer (`rtl/kit/sky130`, `rtl/kit/ihp`) with the
+  shared RTL's file list for each kit, and the IHP reference netlist;
+- a manifest of the views with the commit and build they came from.
 
-- Hold misses at tt and ff after extraction (7 and 13 endpoints, up to
-  0.091 ns). The global routes read +0.091 ns, so extraction takes about
-  0.18 ns from these paths. A delay-cell ECO on the routed database was
-  written but could not be routed (the router stopped with DRT-1010 on wires
-  that a global route on the routed database had changed), so it is not in
-  the flow, and the last violations are not yet fixed by ECO.
-- Port-register skew on clk_core and clk_fab, and 7 clock pins over 150 ps at
-  tt. The clock-pin slew buffers sit at their sinks, where they sharpen the
-  edge but add 0.3 to 0.6 ns on some branches. The register file's shadow
-  registers are the clk_fab outliers.
-- Slew at the inputs of those slew buffers (1.165 ns at worst) and on the
-  scan-enable branches of the delay-line wrappers (0.80 ns).
+`make handoff` builds them into `build/correlator/handoff/` from the final
+database, and `make handoff-check` checks each one: the GDS holds every cell's
+layout, the abstract reads back with the database's 150 pins, sides and
+layers, the SPEF annotates every loaded net, and the models' port arcs stay
+within 50 ps or 5% of flat extracted timing. `make test-handoff` shows each
+check failing on a bad view. On the third full run all views built and every
+check passed. The integration notes are in `doc/integration.rst`.
+
+Passed in the third full run: every check of `signoff run` except clocks
+and electrical, and every project check listed above.
+
+## Open
+
+- Port-register skew. clk_fab reads 0.756 ns at ss in func (9 of 196
+  registers): the register file's shadow delay registers sit behind two
+  clock-pin slew buffers in series below the telescope delay gates, because
+  the second round of clock-pin slew repair stacked a buffer behind the
+  first. The repair now resizes the first round's buffer instead (committed
+  after the run; at the tree stage it took the late side from +0.593 to
+  +0.433 ns), but no full run has used it yet. clk_core reads 1.579 ns in
+  shift and capture at u_accumulator/u_accumulator_bank3/read_pending[0],
+  which the tree left late; the hold ECO only corrects early port registers.
+- Slew at ss: 19 pins up to 0.877 ns, at the register file's shadow inputs
+  behind antenna diodes. Antenna repair runs after the hold ECO's slew repair
+  and nothing resizes the drivers behind the new diodes.
+- Every figure through the SRAM macros is an estimate, since their Liberty is
+  typical only, and so are the macros' power and the IR drop.
 - Global routing leaves overflow only in the gcell rows of the SRAM top edges
-  (88 gcells). The flow allows it there and nowhere else, and detailed
+  (78 gcells). The flow allows it there and nowhere else, and detailed
   routing ends with no violations.
-- Mutant survivors: the FIFO's hop-number bit 15 (needs 2^20 samples after a
-  digitizer reset), a Booth group of the cross multiplier that real inputs
-  never reach, the window buffer's missing-word value and the FFT's fill
-  constant (both reach only frames that are never accumulated), and in
-  control DONE_COUNT bit 31 and the scheduler's first_length.
+- Mutant survivors: five that no port stimulus reaches (the specification's
+  table under Logic that no port stimulus reaches): DONE_COUNT bit 31, a
+  Booth group of the cross multiplier, the window buffer's missing-word
+  value, the scheduler's kept hop lengths and the FFT's fill length.
+- Found by reading and not tested: a FIFO overflow that drops a hop's first
+  sample lets the next hop's words fill that slot, which then counts as
+  complete, and a tick in that window could start an integration on the
+  shifted frame (only with clk_dig beyond its specified range). A tick in the
+  first clk_core cycles after a core reset looks likely to be ignored while
+  the ENABLE synchronizer restarts; the specification does not say when ticks
+  are taken again. The bench demands ERROR for a core access whose address
+  phase starts in the very instant the core reset falls, which is stricter
+  than the host side's two to three edges of delay.
 - Synthesis merges the cross multiplier's operand selects across lanes
-  (opt_merge), although the RTL keeps one per lane for local fanout, and it
-  keeps a product_sum register whose input is always 1. A synthesis step that
-  maps the FFT's feedback lines to word-wide registers before memory_share
-  would keep their RTL names (35,433 instead of 35,484 cells); it has not been
-  applied, so the rtl check relies on the `[[retimed]]` list.
+  (opt_merge) and keeps a product_sum register whose input is always 1. A
+  synthesis step that keeps the FFT's feedback lines under their RTL names
+  (35,433 instead of 35,484 cells) has not been applied, so the rtl check
+  relies on the `[[retimed]]` list.
 - The four-state reset check applies the power-on reset first. A core reset
   released before the digitizer's first reset leaves the frame scheduler
   unknown in simulation only (the specification's reset section explains
   why).
+- The Liberty models carry no on-chip variation and one clock-to-output arc
+  per output, from its latest path; the integration notes give the earliest
+  figures for output hold.
 
 ## Building and checking
 
@@ -117,10 +151,11 @@ kits in `$PDK_ROOT` with OpenROAD-flow-scripts' platform files in
 | `make ci` | model cases and tests, bench, coverage and mutants, flow through placement, floorplan check, early sign-off |
 | `make model` | regenerates the bench cases from the reference model, fails if they differ, and runs the model's tests |
 | `make bench` | `signoff run signoff/correlator.toml --only lock,design,bench` |
-| `make synth floorplan place cts route final` | the implementation flow by stage (`flow/flow.mk`), each stage saving its database |
+| `make synth floorplan place cts route final` | the implementation flow by stage (`flow/flow.mk`), each stage saving its database; `route` includes the hold ECO on the detailed routes |
 | `make synth-ihp` | the IHP SG13G2 reference synthesis |
-| `make signoff` | every stage to GDS, then `signoff run signoff/correlator.toml` in every mode and corner, the IHP reference's configuration, and `make project-checks`; `SIGNOFF_RECORD=1` records the figures; it runs for about two hours and stays out of CI |
-| `make project-checks` | floorplan targets on the routed database, scan shift, four-state reset, IHP against sky130 spectra and the clock report, one summary line each |
+| `make signoff` | every stage to GDS, ECO included, then `signoff run signoff/correlator.toml` in every mode and corner, the IHP reference's configuration, and `make project-checks`; `SIGNOFF_RECORD=1` records the figures; it runs for about two hours and stays out of CI |
+| `make project-checks` | floorplan targets on the routed database, scan shift, four-state reset, IHP against sky130 spectra, and two reports (clocks with port-register spread, placed cell count), one summary line each |
+| `make handoff`, `make handoff-check` | the hand-off views from the final database into `build/correlator/handoff/`, and the checks of each view; `make test-handoff` shows each check failing on a bad view |
 | `make check-floorplan` | the floorplan targets on the placed design; `make test-check-floorplan`, `test-check-floorplan-routed`, `test-scan-check`, `test-reset-xcheck` and `test-ihp-compare` show each check failing on a bad input |
 | `make early` | `signoff run --early` on the placed database |
 
@@ -130,7 +165,7 @@ CI takes about 13 minutes on 15 cores.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table, implementation notes |
+| `doc/` | specification, interface, design review table, implementation notes, integration notes |
 | `rtl/` | SystemVerilog, one module per file; `rtl/kit/sky130` and `rtl/kit/ihp` hold the per-kit wrappers |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the top-level testbench and quiet SRAM models for simulation |
