@@ -119,7 +119,7 @@ test-check-floorplan-placed:
 	FLOORPLAN_ODB=$(PLACED_ODB) $(CHECK_FLOORPLAN) > $(FLOORPLAN_TESTS)/placed.log || true
 	$(UTILIZATION_FIGURE) $(FLOORPLAN_TESTS)/placed.log
 	for master in sky130_fd_sc_hd__decap_12 sky130_ef_sc_hd__decap_12 sky130_fd_sc_hd__buf_16; do \
-	  FLOORPLAN_ODB=$(PLACED_ODB) BAD_ODB=$(FLOORPLAN_TESTS)/added_$$master.odb ADDED_MASTER=$$master ADDED_FRACTION=0.03 \
+	  FLOORPLAN_ODB=$(PLACED_ODB) BAD_ODB=$(FLOORPLAN_TESTS)/added_$$master.odb ADDED_MASTER=$$master ADDED_FRACTION=0.05 \
 	    $(OPENROAD) tests/floorplan/added_cells.tcl || exit 1; \
 	  FLOORPLAN_ODB=$(FLOORPLAN_TESTS)/added_$$master.odb $(CHECK_FLOORPLAN) > $(FLOORPLAN_TESTS)/added_$$master.log || true; \
 	done
