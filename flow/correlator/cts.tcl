@@ -281,6 +281,8 @@ proc clock_root_net {net} {
 }
 
 proc net_latency {net clock} {
+  # Arrivals are stale after a move until the timer updates
+  sta::worst_slack_cmd max
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { return "" }
   set pin [sta::find_pin [string map {\\ ""} [$driver getName]]]
@@ -387,13 +389,18 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     set root [clock_root_net $net]
+    sta::worst_slack_cmd max
     set vertex [lindex [$pin vertices] 0]
     set arrival [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
     if {![dict exists $arrival $clock slow]} continue
     set latency [expr {[dict get $arrival $clock slow] * 1e9}]
     if {abs($latency - $mean) <= $port_tap_tolerance || ![dict exists $candidates $root]} continue
     lassign [$iterm getAvgXY] found x y
-    set wire [expr {$latency - [net_latency $net $clock]}]
+    set net_arrival [net_latency $net $clock]
+    if {$net_arrival eq ""} {
+      fail "no $clock latency found at the driver of [$net getName]"
+    }
+    set wire [expr {$latency - $net_arrival}]
     set best [nearest_net [dict get $candidates $root] $x $y [expr {$mean - $wire}]]
     if {$best eq "" || $best eq $net} continue
     $iterm disconnect
