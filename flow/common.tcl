@@ -8,6 +8,18 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# The timer's pin for a database pin name. The database keeps the escapes of a divider or bracket
+# that is part of a name (clkbuf_0_u_register_file\/g_telescope\[0\].delay_clk/X). The timer finds
+# every pin of the third full run by that name, while the name stripped of its escapes missed 6,330
+# pins, all on tree buffers below clock gates.
+proc sta_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    set pin [sta::find_pin [string map {\\ ""} $name]]
+  }
+  return $pin
+}
+
 proc fail {message} {
   puts stderr "FLOW FAILED: $message"
   exit 1

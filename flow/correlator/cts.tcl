@@ -52,13 +52,13 @@ proc split_slow_clock_nets {limit buffer_master round} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
-    set pin [sta::find_pin [string map {\\ ""} [$driver getName]]]
+    set pin [sta_pin [$driver getName]]
     if {$pin eq "NULL" || [get_property $pin slew_max] <= $limit} continue
     set loads {}
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver} continue
       lassign [$iterm getAvgXY] found x y
-      lappend loads [list [get_pins [string map {\\ ""} [$iterm getName]]] $x $y]
+      lappend loads [list [sta_pin [$iterm getName]] $x $y]
     }
     if {[llength $loads] < 2} continue
     set xs [lmap load $loads {lindex $load 1}]
@@ -100,7 +100,7 @@ split_slow_clock_nets $clock_net_slew_limit $clock_root_buffer 2
 set resized_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_master} continue
-  set pin [sta::find_pin [string map {\\ ""} [$inst getName]]/GCLK]
+  set pin [sta_pin [$inst getName]/GCLK]
   if {$pin ne "NULL" && [get_property $pin slew_max] > $clock_gate_slew_limit} {
     replace_cell [$inst getName] $clock_gate_strong_master
     incr resized_gates
@@ -285,7 +285,7 @@ proc net_latency {net clock} {
   sta::worst_slack_cmd max
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { return "" }
-  set pin [sta::find_pin [string map {\\ ""} [$driver getName]]]
+  set pin [sta_pin [$driver getName]]
   if {$pin eq "NULL"} { return "" }
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $arrival $clock slow]} { return "" }

@@ -43,7 +43,7 @@ for {set round 0} {$round < 2} {incr round} {
   # at its output on the routes where placement had estimated under 0.4 ns.
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_master} continue
-    set pin [sta::find_pin [string map {\\ ""} [$inst getName]]/GCLK]
+    set pin [sta_pin [$inst getName]/GCLK]
     if {$pin ne "NULL" && [get_property $pin slew_max] > $clock_gate_slew_limit} {
       replace_cell [$inst getName] $clock_gate_strong_master
       puts "Clock gate [$inst getName] resized for slew"
