@@ -158,10 +158,10 @@ stage reads the previous stage's database and writes its own under
    * - global route and repair on it, detailed route
      - ``flow/correlator/global_route.tcl``, ``flow/correlator/route.tcl``
      - ``5_1_grt.odb``, ``5_2_droute.odb``
-   * - hold ECO on the detailed routes
+   * - antenna repair, then the hold, port-register and slew ECO on the detailed routes
      - ``flow/correlator/eco_hold.tcl``
-     - ``5_3_eco.odb``
-   * - antenna repair, tie cells cleared of diodes, fill
+     - ``5_3_eco_antennas.odb``, ``5_3_eco.odb``
+   * - antenna repair of the ECO's routes, tie cells cleared of diodes, fill
      - ``flow/correlator/antenna_fill.tcl``
      - ``5_route.odb``
    * - fill, final netlist, DEF, GDS, LEF abstract
@@ -202,8 +202,8 @@ registers are early or late on average takes its clock input from another
 net, so that no register changes its clock or its enable. Clock pins over
 0.25 ns of slew at ss get a clkbuf_8 at the centroid of their group.
 
-Port registers that the tree still leaves more than 0.3 ns early on the
-extracted routes get a clock delay cell in the hold ECO.
+What the tree still leaves outside the port-skew limit on the extracted
+routes is corrected in the ECO (below).
 
 Hold ECO
 --------
@@ -220,6 +220,38 @@ stepping back where setup at ss would fall under 0.1 ns. Only the new and
 changed nets are routed again, by incremental global and detailed routing.
 The editing session never extracts, because OpenRCX rewrites every wire in a
 form that the detailed router then reads with diagonal segments (DRT-1010).
+
+The stage repairs antennas first, in a session of its own, so that the
+diodes are in the extraction that it times. In the third full run the diodes
+came after the ECO, and a 1.15 mm net from a buf_16 to four shadow registers
+of the register file, with 15 diodes, read 0.877 ns at its far end at ss
+against the 0.75 ns limit. ``antenna_fill.tcl`` then repairs only what the
+ECO's new routes break, and its log counts the diodes it adds.
+
+Each mode's session also lists the port registers with their offset from
+their clock's mean latency at ss: in func without the reset pins, since the
+resets are asynchronous there, and in shift and capture with them, since the
+tester drives the resets on the test clock. On the third full run's
+database this found the same counts and worst offsets as sign-off (1,400
+registers in shift and capture, 17 on clk_core and 36 on clk_dig in func),
+except 187 clk_fab registers where sign-off counts 196. The limit is 3% of the period or 0.5 ns. Each mode gives
+a register a window of shifts that leaves it 0.15 ns inside that mode's
+limit, and a register outside any window takes the smallest shift into
+their overlap: its other paths lose what the port path gains, and on the
+third full run's routes an accumulator register moved 1.9 ns earlier, to its
+clock's mean, missed hold at its SRAM's chip select by 1.3 ns at ss. An early one gets the clock delay cell that comes nearest; a late
+one moves to a sink leaf within 300 um below its own gate or root, so that
+it keeps its clock and enable. Where no such leaf is earlier, as for a
+shadow register alone below a telescope delay gate, it may hang on an upper
+net of its own subtree whose driver's slew at ss is at most 0.2 ns (clock
+pins are held to 150 ps at tt), and failing that the gate takes its clock
+input from an earlier leaf. The moves are made in the first round, so that
+the second can repair the hold that they cost.
+
+The func session lists the pins over 0.70 ns of slew at ss (the limit less
+0.05 ns). Each such net's driver takes its family's strongest size, and a
+net whose far pins stay over gets a buf_8 halfway between its driver and the
+centre of its loads.
 
 Accumulator row
 ---------------

@@ -159,15 +159,19 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/layout_image.py $(SRAM_L
 # Full sign-off: every stage to GDS, the project's own checks, then every check of signoff in every
 # mode and corner. It runs for hours, so it stays out of CI.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
-# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, for a release run
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, for a release run, and
+# SIGNOFF_RELEASE=1 judges by the release bars, under which nothing may be open
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 # The IHP reference is synthesized only, so the checks of a layout and of a final netlist stay out
 IHP_CHECKS := lock,design,size,bench,coverage
 
 signoff: $(FINAL_VIEWS) $(BUILD_DIR)/6_final.png build/$(BLOCK)_ihp/1_synth.v
 	status=0; \
-	$(SIGNOFF) run signoff/correlator.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(if $(SIGNOFF_RECORD),--record) || status=1; \
-	$(SIGNOFF) run signoff/correlator_ihp.toml --only $(IHP_CHECKS) --out $(SIGNOFF_OUT)_ihp || status=1; \
+	$(SIGNOFF) run signoff/correlator.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(if $(SIGNOFF_RECORD),--record) \
+	  $(if $(SIGNOFF_RELEASE),--release) || status=1; \
+	$(SIGNOFF) run signoff/correlator_ihp.toml --only $(IHP_CHECKS) --out $(SIGNOFF_OUT)_ihp \
+	  $(if $(SIGNOFF_RELEASE),--release) || status=1; \
 	$(MAKE) project-checks BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=$(FLOW_THREADS) || status=1; \
 	exit $$status
 

@@ -8,15 +8,28 @@ set_dont_use $dont_use
 set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
 set route_args [list -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 
-# Antennas are repaired here rather than on the global routes: a repair there reroutes until no
-# overflow is left, which the SRAM edges never allow. The SRAM inputs carry their gate area in the
-# run-time views. Each round places diodes on the routed nets and routes the changes again.
+# Antennas are repaired on the detailed routes rather than on the global routes: a repair there
+# reroutes until no overflow is left, which the SRAM edges never allow. The SRAM inputs carry their
+# gate area in the run-time views. The ECO stage repairs them before it times the block; what its
+# new routes break is repaired here. Each round places diodes on the routed nets and routes the
+# changes again. Diodes added here come after the ECO's slew repair, so the log counts them.
 set_placement_padding -masters $tie_master -left 1 -right 1
+proc count_diodes {} {
+  global antenna_diode
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $antenna_diode} { incr count }
+  }
+  return $count
+}
+set diodes_before [count_diodes]
 for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   global_connect
   detailed_route {*}$route_args
 }
+set diodes_after [count_diodes]
+puts "Antenna repair after the ECO: $round rounds, diodes $diodes_before -> $diodes_after"
 
 # A diode can take the free site that a tie cell keeps on each side. Such ties move clear, with
 # everything else held, and their nets are routed again.

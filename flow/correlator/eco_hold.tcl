@@ -5,6 +5,21 @@ set_thread_count $threads
 set stage 5_3_eco
 set parasitics_prefix $build_dir/$stage
 
+# Stage settings
+# Port registers are brought back to at least this far inside sign-off's port-skew limit, which is
+# 3% of the period or 0.5 ns from the clock's mean register latency at every corner (the block has
+# macros). In func the resets are asynchronous and no port path ends at RESET_B or SET_B; in shift
+# and capture the tester drives them on the test clock, so those registers count too.
+set eco_port_margin 0.15
+set eco_port_reset_modes {shift capture}
+# Pins over the slew limit less this margin at ss get a stronger driver, or a repeater where the
+# driver is already its family's strongest or the wire still leaves the far pins over.
+set eco_slew_margin 0.05
+set eco_repeater sky130_fd_sc_hd__buf_8
+# A late port register with no earlier sink leaf may hang on an upper tree net whose driver's slew
+# at ss is at most this, which keeps its clock pin under sign-off's 150 ps at tt
+set eco_upper_net_slew 0.2
+
 proc read_corner_parasitics {} {
   global corners parasitics_prefix
   foreach corner $corners {
@@ -35,6 +50,76 @@ proc write_mode_timing {file_name mode} {
 # OpenSTA also keeps the constraints of one mode per session, and a second mode read on top fails on
 # the port budgets. So this script starts openroad again with ECO_CHECK_MODE set for each mode, on
 # the database that it wrote. The func session extracts every corner, and the others read its SPEF.
+# Antenna repair, in a session of its own, before the ECO times the block
+# The diodes load their nets: added after the ECO's slew repair in the third full run, they left 19
+# pins up to 0.877 ns at ss (limit 0.75) on a 1.15 mm net. Repaired first, they are in the
+# extraction that the ECO reads. Each round places diodes on the routed nets and routes the changes.
+if {[info exists ::env(ECO_ANTENNA_ODB)]} {
+  read_db $build_dir/5_2_droute.odb
+  read_libraries
+  set_dont_use $dont_use
+  set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
+  set_placement_padding -masters $tie_master -left 1 -right 1
+  set route_args [list -output_drc $report_dir/${stage}_antenna_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+  set rounds 0
+  for {} {$rounds < $antenna_iterations && [check_antennas]} {incr rounds} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    global_connect
+    detailed_route {*}$route_args
+  }
+  puts "Antenna repair rounds before the ECO: $rounds"
+  check_antennas -report_file $report_dir/${stage}_antennas.rpt
+  write_db $::env(ECO_ANTENNA_ODB)
+  exit 0
+}
+
+# Port registers of one mode with their offset from their clock's mean latency at ss, and the limit
+proc write_mode_ports {file mode} {
+  global eco_port_reset_modes
+  set ports {}
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    if {$mode ni $eco_port_reset_modes && [get_property $pin lib_pin_name] in {RESET_B SET_B}} continue
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock_pin ne ""} {
+      dict set ports [get_full_name $clock_pin] 1
+    }
+  }
+  sta::worst_slack_cmd max
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corner_times} $pins {
+      lappend times [dict get $corner_times slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+    set limit [expr {max(0.03 * [get_property [get_clocks $clock] period], 0.5)}]
+    dict for {pin corner_times} $pins {
+      if {[dict exists $ports [get_full_name $pin]]} {
+        puts $file [format "port %s %s %s %.4f %.4f" $mode $clock [get_full_name $pin] \
+          [expr {[dict get $corner_times slow] * 1e9 - $mean}] $limit]
+      }
+    }
+  }
+}
+
+# Pins over the slew limit less the margin at ss; the count from the timer checks the parse
+proc write_slews {file mode} {
+  global slew_limit eco_slew_margin
+  set_max_transition [expr {$slew_limit - $eco_slew_margin}] [current_design]
+  set count [sta::max_slew_violation_count]
+  tee -variable report {report_check_types -max_slew -violators -no_line_splits -scenes slow -digits 4}
+  set found 0
+  foreach {line pin limit slew slack} [regexp -all -inline -line \
+      {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$} $report] {
+    puts $file [format "slew %s slow %s %s" $mode $pin $slew]
+    incr found
+  }
+  if {$found != $count} {
+    fail "read $found of $count slew violators from the report"
+  }
+}
+
 if {[info exists ::env(ECO_CHECK_MODE)]} {
   set mode $::env(ECO_CHECK_MODE)
   read_db $::env(ECO_CHECK_ODB)
@@ -53,6 +138,12 @@ if {[info exists ::env(ECO_CHECK_MODE)]} {
   set ::clock_tree_built 1
   read_constraints $mode
   write_mode_timing $::env(ECO_CHECK_OUT) $mode
+  set file [open $::env(ECO_CHECK_OUT) a]
+  write_mode_ports $file $mode
+  if {$mode eq "func"} {
+    write_slews $file $mode
+  }
+  close $file
   exit 0
 }
 
@@ -77,6 +168,8 @@ proc time_modes {odb label} {
 
   set worst {}
   set misses {}
+  set ports {}
+  set slews {}
   foreach file_name $results {
     set file [open $file_name]
     while {[gets $file line] >= 0} {
@@ -91,6 +184,14 @@ proc time_modes {odb label} {
             dict set misses $pin $corner $slack
           }
         }
+        {^port (\S+) (\S+) (\S+) (\S+) (\S+)$} {
+          lassign $fields -> mode clock pin offset limit
+          dict set ports $pin $mode [list $clock $offset $limit]
+        }
+        {^slew (\S+) (\S+) (\S+) (\S+)$} {
+          lassign $fields -> mode corner pin slew
+          dict set slews $pin $slew
+        }
         default {
           fail "unread line in $file_name: $line"
         }
@@ -101,11 +202,11 @@ proc time_modes {odb label} {
   if {[dict size $worst] != 3} {
     fail "timing found for [dict keys $worst] only"
   }
-  return [list $worst $misses]
+  return [list $worst $misses $ports $slews]
 }
 
-proc write_timing_report {label worst misses} {
-  global report_dir stage eco_hold_margin
+proc write_timing_report {label worst misses ports slews} {
+  global report_dir stage eco_hold_margin slew_limit eco_slew_margin
   set file [open $report_dir/${stage}_$label.rpt w]
   puts $file [format "%-8s %-8s %9s %9s" mode corner hold_ns setup_ns]
   dict for {mode mode_slacks} $worst {
@@ -116,6 +217,34 @@ proc write_timing_report {label worst misses} {
   puts $file "\nHold endpoints under $eco_hold_margin ns, worst of all modes:"
   dict for {pin slacks} $misses {
     puts $file [format "  %-80s %s" $pin $slacks]
+  }
+  puts $file "\nPort registers at ss, worst offset from the clock's mean by mode and clock:"
+  set summary {}
+  dict for {pin modes} $ports {
+    dict for {mode entry} $modes {
+      lassign $entry clock offset limit
+      set key "$mode $clock"
+      if {![dict exists $summary $key]} {
+        dict set summary $key [list 0 0.0 "" $limit 0]
+      }
+      lassign [dict get $summary $key] count worst worst_pin limit over
+      incr count
+      if {abs($offset) > $limit} { incr over }
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin $pin
+      }
+      dict set summary $key [list $count $worst $worst_pin $limit $over]
+    }
+  }
+  dict for {key entry} $summary {
+    lassign $entry count worst worst_pin limit over
+    puts $file [format "  %-16s %5d registers, %d over %.3f ns; worst %+.3f ns at %s" $key $count $over $limit \
+                  $worst $worst_pin]
+  }
+  puts $file "\nPins over [expr {$slew_limit - $eco_slew_margin}] ns of slew at ss: [dict size $slews]"
+  dict for {pin slew} $slews {
+    puts $file [format "  %-80s %s" $pin $slew]
   }
   close $file
   puts [exec cat $report_dir/${stage}_$label.rpt]
@@ -131,50 +260,166 @@ proc pin_slack {pin corner side} {
   return [get_property [lindex $ends 0] slack]
 }
 
-# Port registers that the tree left early at ss, with their offset from their clock's mean
-# Sign-off holds port registers within 0.5 ns of the mean on clk_core and 0.6 ns on clk_fab. The tree
-# stage moves them between leaves within a short reach, which left a few early on the extracted
-# routes; a clock delay cell before the register brings such a one back to the mean.
-proc early_port_registers {} {
-  global eco_port_early
-  set ports {}
-  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] in {RESET_B SET_B}} continue
-    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
-    if {$clock_pin ne ""} {
-      dict set ports [get_full_name $clock_pin] 1
+# The shift that each port register needs, in ns earlier, from its offsets in every mode
+# Each mode in which a register sits on a port path allows it a window of shifts that leaves it at
+# least the margin inside that mode's limit. A register whose windows all hold no shift is left
+# alone; otherwise it takes the smallest shift into the windows' overlap (or the middle between
+# them, if they miss). The smallest, since the register's other paths lose what it gains: on the
+# third full run's routes, an accumulator register moved 1.9 ns earlier to its clock's mean missed
+# hold at its SRAM's chip select by 1.3 ns at ss.
+proc port_shifts {ports} {
+  global eco_port_margin
+  set shifts {}
+  dict for {pin modes} $ports {
+    set low -1e9
+    set high 1e9
+    dict for {mode entry} $modes {
+      lassign $entry clock offset limit
+      set low [expr {max($low, $offset - $limit + $eco_port_margin)}]
+      set high [expr {min($high, $offset + $limit - $eco_port_margin)}]
+    }
+    if {$low <= 0 && $high >= 0} continue
+    if {$low > $high} {
+      dict set shifts $pin [expr {($low + $high) / 2.0}]
+    } elseif {$low > 0} {
+      dict set shifts $pin $low
+    } else {
+      dict set shifts $pin $high
     }
   }
-  set early {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    set times {}
-    dict for {pin corner_times} $pins {
-      lappend times [dict get $corner_times slow]
+  return $shifts
+}
+
+# Clock nets, as in the tree stage: the root above a net through clock buffers, a net's latency at
+# ss, and the sink leaves of a clock by their root, so that a register that moves keeps its clock
+# and its enable.
+proc clock_root_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      return $net
     }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    dict for {pin corner_times} $pins {
-      set offset [expr {([dict get $corner_times slow] - $mean) * 1e9}]
-      if {[dict exists $ports [get_full_name $pin]] && $offset < -$eco_port_early} {
-        lappend early [list [get_full_name $pin] $clock [expr {$mean * 1e9}] $offset]
-      }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc net_latency {net clock} {
+  # Arrivals are stale after a move until the timer updates
+  sta::worst_slack_cmd max
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set pin [sta_pin [$driver getName]]
+  if {$pin eq "NULL"} { return "" }
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival $clock slow]} { return "" }
+  return [expr {[dict get $arrival $clock slow] * 1e9}]
+}
+
+proc sink_leaf {net} {
+  set driver [$net getFirstOutput]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    if {![regexp {^(CLK|clk0|clk1)$} [[$iterm getMTerm] getName]]} { return 0 }
+  }
+  return 1
+}
+
+proc leaf_nets {clock} {
+  set candidates {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+    if {![sink_leaf $net]} continue
+    set latency [net_latency $net $clock]
+    if {$latency ne ""} {
+      dict lappend candidates [clock_root_net $net] $net $latency
     }
   }
-  return $early
+  return $candidates
+}
+
+# Every tree net of a clock by the gate or root above it, the root's own net included: a register
+# with no earlier sink leaf can hang on an upper net of its own subtree. Sign-off holds clock pins to
+# 150 ps of slew at tt, and the sink leaves are repaired to that, so an upper net serves only where
+# its driver's slew at ss is at most eco_upper_net_slew.
+proc tree_nets {clock} {
+  global eco_upper_net_slew
+  set candidates {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set root [clock_root_net $net]
+    if {$net ne $root && ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+    set pin [sta_pin [$driver getName]]
+    if {$pin eq "NULL" || [get_property $pin slew_max] > $eco_upper_net_slew} continue
+    set latency [net_latency $net $clock]
+    if {$latency ne ""} {
+      dict lappend candidates $root $net $latency
+    }
+  }
+  return $candidates
+}
+
+proc nearest_net {candidates x y target} {
+  global port_tap_offset_weight port_tap_reach
+  set best ""
+  set best_score 1e12
+  foreach {net latency} $candidates {
+    lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+    set distance [microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    set score [expr {$distance + abs($latency - $target) * $port_tap_offset_weight}]
+    if {$distance > $port_tap_reach} {
+      set score [expr {$score + 1e6}]
+    }
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  return $best
+}
+
+# The clock that reaches a pin in func
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    return {}
+  }
+  return [::clock_arrival::at_vertex $vertex $edge]
+}
+
+proc pin_clock {pin} {
+  set arrival [pin_arrival $pin]
+  foreach clock [dict keys $arrival] {
+    if {[dict exists $arrival $clock slow]} { return $clock }
+  }
+  return ""
 }
 
 proc clock_latency {pin clock} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [$pin vertices] 0]
-  set arrival [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+  set arrival [pin_arrival $pin]
   return [expr {[dict get $arrival $clock slow] * 1e9}]
 }
 
 # Timing of the routed block, then func in this session on the same parasitics
 file mkdir $build_dir/logs
-lassign [time_modes $build_dir/5_2_droute.odb before] worst misses
-write_timing_report before $worst $misses
-read_db $build_dir/5_2_droute.odb
+set antenna_odb $build_dir/${stage}_antennas.odb
+set ::env(ECO_ANTENNA_ODB) $antenna_odb
+if {[catch {exec openroad -exit -no_init -no_splash -threads $threads -log $build_dir/logs/${stage}_antennas.log \
+              flow/correlator/eco_hold.tcl > /dev/null 2>@1} message] || ![file exists $antenna_odb]} {
+  fail "antenna repair failed, see $build_dir/logs/${stage}_antennas.log: $message"
+}
+unset ::env(ECO_ANTENNA_ODB)
+lassign [time_modes $antenna_odb before] worst misses ports slews
+write_timing_report before $worst $misses $ports $slews
+read_db $antenna_odb
+# Fill goes in after the ECO; none is placed yet in the flow, but a routed database with fill needs
+# the sites free for new cells
+remove_fillers
 read_libraries
 set_dont_use $dont_use
 read_corner_parasitics
@@ -185,11 +430,11 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
-set early_ports [early_port_registers]
 set cell_report [open $report_dir/${stage}_cells.rpt w]
 puts $cell_report [format "%-6s %-32s %-80s %s" round cell endpoint "func slack at slow, typical and fast, before -> after"]
 
-for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses])} {incr round} {
+# Port registers move in the first round only, so later rounds serve hold and slew
+for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] || [dict size $slews])} {incr round} {
   # Every unchanged cell held in place
   set held {}
   foreach inst [$block getInsts] {
@@ -202,33 +447,137 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses])
   detailed_placement
   global_route -start_incremental -allow_congestion
 
-  # Early port registers first, each behind the clock delay cell that puts it nearest the mean
+  # Port registers off their clock's mean, in the first round only, so that the next round can still
+  # repair the hold that a move costs. An early one goes behind the clock delay cell that shifts it
+  # nearest the need; a late one moves to the sink leaf below its own root whose latency is earlier
+  # by the need, within the tree stage's reach.
   set changed_nets {}
-  foreach entry $early_ports {
-    lassign $entry name clock mean offset
-    set pin [get_pins $name]
-    set leaf [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $eco_clock_delay_cells 0] -load_pins $pin \
-                                       -buffer_name eco_skew_ -net_name eco_skew_net_]]
-    set buffer_name [$buffer getName]
-    set net [[$buffer findITerm X] getNet]
-    $net setSigType CLOCK
-    lappend changed_nets $leaf $net
-    set best ""
-    set best_offset 1e9
-    foreach cell $eco_clock_delay_cells {
-      replace_cell $buffer_name $cell
-      set new_offset [expr {[clock_latency $pin $clock] - $mean}]
-      if {abs($new_offset) < abs($best_offset)} {
-        set best $cell
-        set best_offset $new_offset
+  if {$round == 1} {
+    set late {}
+    dict for {name shift} [port_shifts $ports] {
+      set pin [get_pins -quiet $name]
+      set clock [expr {$pin eq "" ? "" : [pin_clock $pin]}]
+      if {$clock eq ""} {
+        puts $cell_report [format "%-6d %-32s %-80s no clock in func for %.3f ns" $round - $name $shift]
+        continue
       }
+      if {$shift > 0} {
+        lappend late [list $name $pin $clock $shift]
+        continue
+      }
+      set before [clock_latency $pin $clock]
+      set leaf [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $eco_clock_delay_cells 0] -load_pins $pin \
+                                         -buffer_name eco_skew_ -net_name eco_skew_net_]]
+      set buffer_name [$buffer getName]
+      set net [[$buffer findITerm X] getNet]
+      $net setSigType CLOCK
+      lappend changed_nets $leaf $net
+      set best ""
+      set best_error 1e9
+      foreach cell $eco_clock_delay_cells {
+        replace_cell $buffer_name $cell
+        set error [expr {[clock_latency $pin $clock] - $before + $shift}]
+        if {abs($error) < abs($best_error)} {
+          set best $cell
+          set best_error $error
+        }
+      }
+      replace_cell $buffer_name $best
+      puts $cell_report [format "%-6d %-32s %-80s clock %.3f ns later for %.3f" $round $best $name \
+                           [expr {$best_error - $shift}] [expr {-$shift}]]
     }
-    replace_cell $buffer_name $best
-    puts $cell_report [format "%-6d %-32s %-80s clock %.3f ns from the mean at slow -> %.3f" $round $best $name \
-                         $offset $best_offset]
+    set candidates {}
+    set upper {}
+    set late_gates {}
+    foreach entry $late {
+      lassign $entry name pin clock shift
+      if {![dict exists $candidates $clock]} {
+        sta::worst_slack_cmd max
+        dict set candidates $clock [leaf_nets $clock]
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set root [clock_root_net $net]
+      set latency [net_latency $net $clock]
+      set best ""
+      if {$latency ne "" && [dict exists $candidates $clock $root]} {
+        lassign [$iterm getAvgXY] found x y
+        set best [nearest_net [dict get $candidates $clock $root] $x $y [expr {$latency - $shift}]]
+        if {$best ne "" && $best ne $net &&
+            [dict get [dict create {*}[dict get $candidates $clock $root]] $best] >= $latency} {
+          set best ""
+        }
+      }
+      if {($best eq "" || $best eq $net) && $latency ne ""} {
+        if {![dict exists $upper $clock]} {
+          dict set upper $clock [tree_nets $clock]
+        }
+        if {[dict exists $upper $clock $root]} {
+          lassign [$iterm getAvgXY] found x y
+          set best [nearest_net [dict get $upper $clock $root] $x $y [expr {$latency - $shift}]]
+          if {$best ne "" && $best ne $net &&
+              [dict get [dict create {*}[dict get $upper $clock $root]] $best] >= $latency} {
+            set best ""
+          }
+        }
+      }
+      if {$best eq "" || $best eq $net} {
+        set gate [$root getFirstOutput]
+        if {$gate ne "NULL" && [string match *sdlclkp* [[[$gate getInst] getMaster] getName]]} {
+          dict lappend late_gates [$gate getInst] $shift
+        }
+        puts $cell_report [format "%-6d %-32s %-80s no earlier leaf below %s for %.3f ns" $round - $name \
+                             [$root getName] $shift]
+        continue
+      }
+      set pairs {}
+      foreach source [list $candidates $upper] {
+        if {[dict exists $source $clock $root]} {
+          lappend pairs {*}[dict get $source $clock $root]
+        }
+      }
+      set best_latency [dict get [dict create {*}$pairs] $best]
+      $iterm disconnect
+      $iterm connect $best
+      lappend changed_nets $net $best
+      puts $cell_report [format "%-6d %-32s %-80s clock %.3f ns earlier for %.3f, net %s" $round moved $name \
+                           [expr {$latency - $best_latency}] $shift [$best getName]]
+    }
+    # A clock gate whose late port registers have no earlier leaf below it takes its own clock from
+    # an earlier leaf above it, by their mean need: the register file's shadow registers sit alone
+    # below the telescope delay gates.
+    dict for {gate shifts} $late_gates {
+      set shift [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
+      set iterm [$gate findITerm CLK]
+      set net [$iterm getNet]
+      set root [clock_root_net $net]
+      set clock [pin_clock [sta_pin [$iterm getName]]]
+      set latency [expr {$clock eq "" ? "" : [net_latency $net $clock]}]
+      set best ""
+      if {$latency ne ""} {
+        if {![dict exists $candidates $clock]} {
+          sta::worst_slack_cmd max
+          dict set candidates $clock [leaf_nets $clock]
+        }
+        if {[dict exists $candidates $clock $root]} {
+          lassign [$iterm getAvgXY] found x y
+          set best [nearest_net [dict get $candidates $clock $root] $x $y [expr {$latency - $shift}]]
+        }
+      }
+      if {$best eq "" || $best eq $net} {
+        puts $cell_report [format "%-6d %-32s %-80s no earlier leaf for its clock input, %.3f ns" $round - \
+                             [$gate getName] $shift]
+        continue
+      }
+      set best_latency [dict get [dict create {*}[dict get $candidates $clock $root]] $best]
+      $iterm disconnect
+      $iterm connect $best
+      lappend changed_nets $net $best
+      puts $cell_report [format "%-6d %-32s %-80s clock input %.3f ns earlier for %.3f, leaf %s" $round moved \
+                           [$gate getName] [expr {$latency - $best_latency}] $shift [$best getName]]
+    }
   }
-  set early_ports {}
 
   # One delay cell before each endpoint, the smallest that clears the margin at every corner
   dict for {name corner_slacks} $misses {
@@ -274,32 +623,77 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses])
     puts $cell_report [format "%-6d %-32s %-80s %s -> %s, setup at slow %s" $round [[$buffer getMaster] getName] \
                          $name $before $after $setup]
   }
-  # Drivers still over the slew limit at ss take their family's strongest size. The resizer skips
-  # some drivers that the timer has not levelized, and one FFT select net read 0.77 ns.
-  if {$round == 1} {
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set pin [sta::find_pin [string map {\\ ""} [$driver getName]]]
-      if {$pin eq "NULL" || [get_property $pin slew_max] <= $slew_limit} continue
-      set inst [$driver getInst]
-      if {![regexp {^(.+_)(\d+)$} [[$inst getMaster] getName] -> stem size]} continue
-      foreach stronger {16 8 6 4 2} {
-        if {$stronger <= $size} break
-        if {[[ord::get_db] findMaster $stem$stronger] ne "NULL" && [llength [get_lib_cells -quiet */$stem$stronger]]} {
-          set before [get_property $pin slew_max]
-          replace_cell [$inst getName] $stem$stronger
-          foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-              lappend changed_nets [$iterm getNet]
-            }
-          }
-          puts $cell_report [format "%-6d %-32s %-80s slew %.3f ns at ss" $round $stem$stronger [$inst getName] $before]
-          break
-        }
+  # Pins over the slew limit at ss. Their drivers take their family's strongest size; a net whose far
+  # pins stay over then gets a repeater halfway between its driver and its loads' centre. The
+  # resizer skips some drivers that the timer has not levelized, and in the third full run a 1.15 mm
+  # net from a buf_16 read 0.877 ns at its far end, which no size cures.
+  set slew_nets {}
+  dict for {name slew} $slews {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
+      dict set slew_nets $net 1
+    }
+  }
+  set resizes {}
+  foreach net [dict keys $slew_nets] {
+    set inst [[$net getFirstOutput] getInst]
+    if {![regexp {^(.+_)(\d+)$} [[$inst getMaster] getName] -> stem size]} continue
+    foreach stronger {16 12 8 6 4 2} {
+      if {$stronger <= $size} break
+      if {[[ord::get_db] findMaster $stem$stronger] ne "NULL" && [llength [get_lib_cells -quiet */$stem$stronger]]} {
+        lappend resizes [list $inst $stem$stronger]
+        break
       }
     }
+  }
+  foreach entry $resizes {
+    lassign $entry inst master
+    replace_cell [$inst getName] $master
+    # A larger cell may overlap its neighbours until the placer moves it
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend changed_nets [$iterm getNet]
+      }
+    }
+    puts $cell_report [format "%-6d %-32s %-80s driver of a net over the slew limit at ss" $round $master [$inst getName]]
+  }
+  sta::worst_slack_cmd max
+  set repeaters {}
+  foreach net [dict keys $slew_nets] {
+    set driver [$net getFirstOutput]
+    set loads {}
+    set worst 0.0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      set pin [sta_pin [$iterm getName]]
+      if {$pin eq "NULL"} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend loads $pin
+    }
+    if {$worst > $slew_limit - $eco_slew_margin && [llength $loads]} {
+      lassign [$driver getAvgXY] found x y
+      set x [expr {($x + $sum_x / [llength $loads]) / 2}]
+      set y [expr {($y + $sum_y / [llength $loads]) / 2}]
+      lappend repeaters [list $net $loads $x $y $worst]
+    }
+  }
+  foreach entry $repeaters {
+    lassign $entry net loads x y worst
+    set name [$net getName]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $eco_repeater -net [get_nets $name] -load_pins $loads \
+                                       -location [list [microns $x] [microns $y]] \
+                                       -buffer_name eco_slew_ -net_name eco_slew_net_]]
+    lappend changed_nets $net [[$buffer findITerm X] getNet]
+    puts $cell_report [format "%-6d %-32s %-80s repeater at (%.0f, %.0f) for %d pins at up to %.3f ns" $round \
+                         $eco_repeater $name [microns $x] [microns $y] [llength $loads] $worst]
   }
   flush $cell_report
 
@@ -331,8 +725,8 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses])
 
   # Timing on the new routes
   write_db $build_dir/${stage}_round.odb
-  lassign [time_modes $build_dir/${stage}_round.odb after] worst misses
-  write_timing_report after $worst $misses
+  lassign [time_modes $build_dir/${stage}_round.odb after] worst misses ports slews
+  write_timing_report after $worst $misses $ports $slews
   read_corner_parasitics
 }
 close $cell_report
