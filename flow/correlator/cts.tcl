@@ -41,6 +41,96 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
+# Latency balance between gated and ungated registers
+# The tree builder's latency balancer hangs each clock's ungated registers behind a chain of delay
+# buffers, to the latency that it expects below the clock gates. In the clean rebuild of a87ad23 the
+# clk_core chain held six clkbuf_16: the ungated registers' mean at ss came 1 ns after the gated
+# registers', and a frame-scheduler counter path lost 2.7 ns to the skew between a launch on the
+# ungated tree and a capture below its gate (-0.487 ns on the global routes). Delay buffers leave the
+# chain, from its end, as many as the difference of the two means holds.
+proc behind_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} { return 1 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc trim_delay_chains {} {
+  global report_dir
+  set record [open $report_dir/4_1_cts_delay_chains.rpt w]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set gated {}
+    set free {}
+    set sample ""
+    dict for {pin corner_times} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[behind_gate $iterm]} {
+        lappend gated [dict get $corner_times slow]
+      } else {
+        lappend free [dict get $corner_times slow]
+        set sample $iterm
+      }
+    }
+    if {![llength $gated] || ![llength $free]} continue
+    set gated_mean [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] * 1e9}]
+    set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free] * 1e9}]
+    # The chain: delay buffers in a row, each driving only the next, on the path of an ungated register
+    set chain {}
+    set net [$sample getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match delaybuf_* [$inst getName]] && [llength [$net getITerms]] == 2} {
+        set chain [linsert $chain 0 $inst]
+      } elseif {[llength $chain]} {
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    set chain_delay 0.0
+    foreach inst $chain {
+      set in_arrival [::clock_arrival::at_vertex [lindex [[sta_pin [$inst getName]/A] vertices] 0] rise 1]
+      set out_arrival [::clock_arrival::at_vertex [lindex [[sta_pin [$inst getName]/X] vertices] 0] rise 1]
+      set chain_delay [expr {$chain_delay + ([dict get $out_arrival $clock slow] - [dict get $in_arrival $clock slow]) * 1e9}]
+    }
+    set count 0
+    if {[llength $chain]} {
+      set step [expr {$chain_delay / [llength $chain]}]
+      set count [expr {min([llength $chain], int(($free_mean - $gated_mean) / $step))}]
+    }
+    puts $record [format "%s: ungated registers %d at %.3f ns, gated %d at %.3f ns at ss; chain of %d delay buffers, %.3f ns; %d removed" \
+                    $clock [llength $free] $free_mean [llength $gated] $gated_mean [llength $chain] $chain_delay $count]
+    foreach inst [lrange $chain end-[expr {$count - 1}] end] {
+      if {$count <= 0} break
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm X] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+      puts $record "  [$inst getName]"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    }
+  }
+  close $record
+  puts [exec cat $report_dir/4_1_cts_delay_chains.rpt]
+}
+
 # Long leaf-level nets of the trees
 # The tree builder stops dividing a region at 15 sinks, however far apart. The ungated clk_core
 # registers are spread over the die, so some of its last-level nets span 1.7 mm and read up to
@@ -124,6 +214,9 @@ foreach port $clock_ports {
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+trim_delay_chains
 estimate_parasitics -placement
 
 # SRAM clock pins on the free leaf nearest to each pin whose registers sit at the mean latency.
