@@ -186,6 +186,21 @@ first two full runs, put clk_core's mean insertion delay at 8.3 ns at ss,
 two thirds of the period, and 5% of that on the unshared branches ate the
 hold and skew budget. With 800 um it is 4.9 ns at the tree stage.
 
+The builder's latency balancer hangs each clock's ungated registers behind a
+chain of delay buffers, to the latency that it expects below the clock
+gates. In the clean rebuild of ``a87ad23`` the clk_core chain held six
+clkbuf_16, and once the tree's splits and root buffers were in, the 372
+ungated clk_core registers averaged 5.761 ns at ss against 4.771 ns for the
+10,185 gated ones. A frame-scheduler counter path that launches on the
+ungated tree and captures below its gate lost 2.7 ns to that skew and read
+-0.487 ns on the global routes. The script now removes delay buffers from
+the end of each clock's chain, as many as the difference of the two means
+holds (three on clk_core, none on clk_fab or clk_dig), before the SRAM pins
+and port registers join their leaves. On the same placement this took setup
+before repair from -1.620 to -0.933 ns and hold from -1.654 to -1.021 ns,
+with the total hold miss from 562 to 253 ns; the report is
+``4_1_cts_delay_chains.rpt``.
+
 The builder stops dividing a region at 15 sinks, however far apart they are.
 The 372 ungated clk_core registers are spread over the die, so a few of its
 last-level nets spanned 1.7 mm and read up to 1.1 ns of slew at ss. The
