@@ -98,10 +98,11 @@ $(BUILD_DIR)/5_2_droute.odb: flow/correlator/route.tcl $(BUILD_DIR)/5_1_grt.odb
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_droute.log flow/correlator/route.tcl
 
 # Hold ECO on the detailed routes, each mode timed on extracted parasitics
-$(BUILD_DIR)/5_3_eco.odb: flow/correlator/eco_hold.tcl constraints/correlator.sdc $(BUILD_DIR)/5_2_droute.odb
+$(BUILD_DIR)/5_3_eco.odb: flow/correlator/eco_hold.tcl flow/correlator/droute_retry.tcl constraints/correlator.sdc \
+  $(BUILD_DIR)/5_2_droute.odb
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco.log flow/correlator/eco_hold.tcl
 
-$(BUILD_DIR)/5_route.odb: flow/correlator/antenna_fill.tcl $(BUILD_DIR)/5_3_eco.odb
+$(BUILD_DIR)/5_route.odb: flow/correlator/antenna_fill.tcl flow/correlator/droute_retry.tcl $(BUILD_DIR)/5_3_eco.odb
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_4_route.log flow/correlator/antenna_fill.tcl
 
 # Hand-off views: database, DEF, LEF abstract, netlist and constraints, then the GDS

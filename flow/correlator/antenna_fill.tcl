@@ -1,6 +1,7 @@
 # Correlator antenna repair on the detailed routes, then fill
 source flow/common.tcl
 source flow/correlator/setup.tcl
+source flow/correlator/droute_retry.tcl
 set_thread_count $threads
 read_db $build_dir/5_3_eco.odb
 read_libraries
@@ -26,7 +27,7 @@ set diodes_before [count_diodes]
 for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   global_connect
-  detailed_route {*}$route_args
+  detailed_route_again {*}$route_args
 }
 set diodes_after [count_diodes]
 puts "Antenna repair after the ECO: $round rounds, diodes $diodes_before -> $diodes_after"
@@ -62,7 +63,7 @@ foreach inst [$block getInsts] {
 puts "Tie cells moved clear of diodes: $moved_ties"
 if {$moved_ties} {
   global_connect
-  detailed_route {*}$route_args
+  detailed_route_again {*}$route_args
 }
 
 # Fill cells close the rows after routing

@@ -1,6 +1,7 @@
 # Correlator hold ECO on the detailed routes
 source flow/common.tcl
 source flow/correlator/setup.tcl
+source flow/correlator/droute_retry.tcl
 set_thread_count $threads
 set stage 5_3_eco
 set parasitics_prefix $build_dir/$stage
@@ -65,7 +66,7 @@ if {[info exists ::env(ECO_ANTENNA_ODB)]} {
   for {} {$rounds < $antenna_iterations && [check_antennas]} {incr rounds} {
     repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
     global_connect
-    detailed_route {*}$route_args
+    detailed_route_again {*}$route_args
   }
   puts "Antenna repair rounds before the ECO: $rounds"
   check_antennas -report_file $report_dir/${stage}_antennas.rpt
@@ -713,7 +714,8 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
   global_connect
   global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose
   file delete $report_dir/${stage}_drc.rpt
-  detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route_again -output_drc $report_dir/${stage}_drc.rpt \
+    -droute_end_iter $route_iterations -verbose 1
   if {![file exists $report_dir/${stage}_drc.rpt]} {
     fail "detailed route wrote no DRC report"
   }
