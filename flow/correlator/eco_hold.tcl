@@ -61,6 +61,10 @@ if {[info exists ::env(ECO_ANTENNA_ODB)]} {
   set_dont_use $dont_use
   set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
   set_placement_padding -masters $tie_master -left 1 -right 1
+  # Both clean rebuilds of a87ad23 and 9c5baf4 stopped with DRT-1231 (a pin without an access point)
+  # at a flip-flop's RESET_B after the first round of diodes, which sit beside the pins they protect.
+  # Diodes keep a site free on each side, so that none abuts a neighbour's pins.
+  set_placement_padding -masters $antenna_diode -left 1 -right 1
   set route_args [list -output_drc $report_dir/${stage}_antenna_drc.rpt -droute_end_iter $route_iterations -verbose 1]
   set rounds 0
   for {} {$rounds < $antenna_iterations && [check_antennas]} {incr rounds} {
