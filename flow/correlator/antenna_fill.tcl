@@ -15,10 +15,6 @@ set route_args [list -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter 
 # new routes break is repaired here. Each round places diodes on the routed nets and routes the
 # changes again. Diodes added here come after the ECO's slew repair, so the log counts them.
 set_placement_padding -masters $tie_master -left 1 -right 1
-# Both clean rebuilds of a87ad23 and 9c5baf4 stopped with DRT-1231 (a pin without an access point)
-# at a flip-flop's RESET_B after the first round of diodes, which sit beside the pins they protect.
-# Diodes keep a site free on each side, so that none abuts a neighbour's pins.
-set_placement_padding -masters $antenna_diode -left 1 -right 1
 proc count_diodes {} {
   global antenna_diode
   set count 0

@@ -20,6 +20,8 @@ set eco_repeater sky130_fd_sc_hd__buf_8
 # A late port register with no earlier sink leaf may hang on an upper tree net whose driver's slew
 # at ss is at most this, which keeps its clock pin under sign-off's 150 ps at tt
 set eco_upper_net_slew 0.2
+# Sessions of antenna repair, each routing anew the net of the last one's pin without access
+set eco_antenna_tries 8
 
 proc read_corner_parasitics {} {
   global corners parasitics_prefix
@@ -55,22 +57,54 @@ proc write_mode_timing {file_name mode} {
 # The diodes load their nets: added after the ECO's slew repair in the third full run, they left 19
 # pins up to 0.877 ns at ss (limit 0.75) on a 1.15 mm net. Repaired first, they are in the
 # extraction that the ECO reads. Each round places diodes on the routed nets and routes the changes.
+#
+# The router can stop with DRT-1231 (a pin without an access point): both clean rebuilds of a87ad23
+# and 9c5baf4 did, at a flip-flop's RESET_B, after the first round of diodes. A second route in the
+# same session starts from the first one's partial routes (1,933 violations inherited in the
+# rebuild of 9c5baf4, and 6,805 that stood through 40 iterations after a third try), so each try
+# is a session of its own on the routed database, with the wires of every pin's net named by an
+# earlier try destroyed first, so that the router routes those nets anew from their guides.
 if {[info exists ::env(ECO_ANTENNA_ODB)]} {
   read_db $build_dir/5_2_droute.odb
+  foreach name $::env(ECO_ANTENNA_NETS) {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      fail "no net $name to route anew"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "Wires of $name destroyed, to be routed anew"
+  }
   read_libraries
   set_dont_use $dont_use
   set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
   set_placement_padding -masters $tie_master -left 1 -right 1
-  # Both clean rebuilds of a87ad23 and 9c5baf4 stopped with DRT-1231 (a pin without an access point)
-  # at a flip-flop's RESET_B after the first round of diodes, which sit beside the pins they protect.
-  # Diodes keep a site free on each side, so that none abuts a neighbour's pins.
-  set_placement_padding -masters $antenna_diode -left 1 -right 1
   set route_args [list -output_drc $report_dir/${stage}_antenna_drc.rpt -droute_end_iter $route_iterations -verbose 1]
   set rounds 0
   for {} {$rounds < $antenna_iterations && [check_antennas]} {incr rounds} {
     repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
     global_connect
-    detailed_route_again {*}$route_args
+    set text ""
+    if {[catch {tee -variable text [concat detailed_route $route_args]} message]} {
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+      if {![string match *DRT-1231* $message] || ![llength $pins]} {
+        fail "detailed route failed: $message"
+      }
+      set name [lindex $pins end]
+      set iterm [[ord::get_db_block] findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [[ord::get_db_block] findITerm [string map {\\ ""} $name]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "detailed route failed: $message, and the pin $name is not found"
+      }
+      set file [open $build_dir/logs/${stage}_antennas_route_anew.txt w]
+      puts $file [[$iterm getNet] getName]
+      close $file
+      puts "Pin $name has no access point: [[$iterm getNet] getName] is routed anew in the next session"
+      exit 3
+    }
   }
   puts "Antenna repair rounds before the ECO: $rounds"
   check_antennas -report_file $report_dir/${stage}_antennas.rpt
@@ -413,12 +447,27 @@ proc clock_latency {pin clock} {
 # Timing of the routed block, then func in this session on the same parasitics
 file mkdir $build_dir/logs
 set antenna_odb $build_dir/${stage}_antennas.odb
+file delete $antenna_odb
 set ::env(ECO_ANTENNA_ODB) $antenna_odb
-if {[catch {exec openroad -exit -no_init -no_splash -threads $threads -log $build_dir/logs/${stage}_antennas.log \
-              flow/correlator/eco_hold.tcl > /dev/null 2>@1} message] || ![file exists $antenna_odb]} {
-  fail "antenna repair failed, see $build_dir/logs/${stage}_antennas.log: $message"
+set ::env(ECO_ANTENNA_NETS) {}
+file delete $build_dir/logs/${stage}_antennas_route_anew.txt
+for {set try 1} {1} {incr try} {
+  set log $build_dir/logs/${stage}_antennas_$try.log
+  set status [catch {exec openroad -exit -no_init -no_splash -threads $threads -log $log \
+                       flow/correlator/eco_hold.tcl > /dev/null 2>@1} message]
+  if {!$status && [file exists $antenna_odb]} break
+  set net_file $build_dir/logs/${stage}_antennas_route_anew.txt
+  if {$try >= $eco_antenna_tries || ![file exists $net_file]} {
+    fail "antenna repair failed, see $log: $message"
+  }
+  set file [open $net_file]
+  set net [string trim [read $file]]
+  close $file
+  file delete $net_file
+  lappend ::env(ECO_ANTENNA_NETS) $net
+  puts "Antenna repair try $try stopped at a pin without an access point; try [expr {$try + 1}] routes $::env(ECO_ANTENNA_NETS) anew"
 }
-unset ::env(ECO_ANTENNA_ODB)
+unset ::env(ECO_ANTENNA_ODB) ::env(ECO_ANTENNA_NETS)
 lassign [time_modes $antenna_odb before] worst misses ports slews
 write_timing_report before $worst $misses $ports $slews
 read_db $antenna_odb
