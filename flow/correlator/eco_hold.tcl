@@ -22,6 +22,15 @@ set eco_repeater sky130_fd_sc_hd__buf_8
 set eco_upper_net_slew 0.2
 # Sessions of antenna repair, each routing anew the net of the last one's pin without access
 set eco_antenna_tries 8
+# Antenna repair before the ECO's timing. On the clean rebuild of 9c5baf4 every try on the detailed
+# routes of 5_2_droute.odb stopped in the router: twice at a RESET_B without an access point, and
+# with both nets routed anew, at the connectivity check (DRT-0206). The repair therefore runs after
+# the ECO in antenna_fill.tcl, as in the third full run, and the slew threshold leaves the diodes
+# room: 0.65 ns at ss against the limit of 0.75.
+set eco_antennas_first 0
+if {!$eco_antennas_first} {
+  set eco_slew_margin 0.1
+}
 
 proc read_corner_parasitics {} {
   global corners parasitics_prefix
@@ -448,26 +457,30 @@ proc clock_latency {pin clock} {
 file mkdir $build_dir/logs
 set antenna_odb $build_dir/${stage}_antennas.odb
 file delete $antenna_odb
-set ::env(ECO_ANTENNA_ODB) $antenna_odb
-set ::env(ECO_ANTENNA_NETS) {}
-file delete $build_dir/logs/${stage}_antennas_route_anew.txt
-for {set try 1} {1} {incr try} {
-  set log $build_dir/logs/${stage}_antennas_$try.log
-  set status [catch {exec openroad -exit -no_init -no_splash -threads $threads -log $log \
-                       flow/correlator/eco_hold.tcl > /dev/null 2>@1} message]
-  if {!$status && [file exists $antenna_odb]} break
-  set net_file $build_dir/logs/${stage}_antennas_route_anew.txt
-  if {$try >= $eco_antenna_tries || ![file exists $net_file]} {
-    fail "antenna repair failed, see $log: $message"
+if {$eco_antennas_first} {
+  set ::env(ECO_ANTENNA_ODB) $antenna_odb
+  set ::env(ECO_ANTENNA_NETS) {}
+  file delete $build_dir/logs/${stage}_antennas_route_anew.txt
+  for {set try 1} {1} {incr try} {
+    set log $build_dir/logs/${stage}_antennas_$try.log
+    set status [catch {exec openroad -exit -no_init -no_splash -threads $threads -log $log \
+                         flow/correlator/eco_hold.tcl > /dev/null 2>@1} message]
+    if {!$status && [file exists $antenna_odb]} break
+    set net_file $build_dir/logs/${stage}_antennas_route_anew.txt
+    if {$try >= $eco_antenna_tries || ![file exists $net_file]} {
+      fail "antenna repair failed, see $log: $message"
+    }
+    set file [open $net_file]
+    set net [string trim [read $file]]
+    close $file
+    file delete $net_file
+    lappend ::env(ECO_ANTENNA_NETS) $net
+    puts "Antenna repair try $try stopped at a pin without an access point; try [expr {$try + 1}] routes $::env(ECO_ANTENNA_NETS) anew"
   }
-  set file [open $net_file]
-  set net [string trim [read $file]]
-  close $file
-  file delete $net_file
-  lappend ::env(ECO_ANTENNA_NETS) $net
-  puts "Antenna repair try $try stopped at a pin without an access point; try [expr {$try + 1}] routes $::env(ECO_ANTENNA_NETS) anew"
+  unset ::env(ECO_ANTENNA_ODB) ::env(ECO_ANTENNA_NETS)
+} else {
+  set antenna_odb $build_dir/5_2_droute.odb
 }
-unset ::env(ECO_ANTENNA_ODB) ::env(ECO_ANTENNA_NETS)
 lassign [time_modes $antenna_odb before] worst misses ports slews
 write_timing_report before $worst $misses $ports $slews
 read_db $antenna_odb
