@@ -690,8 +690,9 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
     puts $cell_report [format "%-6d %-32s %-80s %s -> %s, setup at slow %s" $round [[$buffer getMaster] getName] \
                          $name $before $after $setup]
   }
-  # Pins over the slew limit at ss. Their drivers take their family's strongest size; a net whose far
-  # pins stay over then gets a repeater halfway between its driver and its loads' centre. The
+  # Pins over the slew limit at ss. Their drivers take their family's strongest size of the same
+  # width; a net whose pins stay over then gets a repeater halfway between its driver and its loads'
+  # centre. The
   # resizer skips some drivers that the timer has not levelized, and in the third full run a 1.15 mm
   # net from a buf_16 read 0.877 ns at its far end, which no size cures.
   set slew_nets {}
@@ -707,9 +708,14 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
   foreach net [dict keys $slew_nets] {
     set inst [[$net getFirstOutput] getInst]
     if {![regexp {^(.+_)(\d+)$} [[$inst getMaster] getName] -> stem size]} continue
+    # Only a size of the same width: a wider cell moves, lands under other nets' wires, and in the
+    # clean rebuild of 9c5baf4 the routes around 40 such cells kept 318 shorts through 40 iterations.
+    # A wider driver's net gets the repeater instead.
+    set width [[$inst getMaster] getWidth]
     foreach stronger {16 12 8 6 4 2} {
       if {$stronger <= $size} break
-      if {[[ord::get_db] findMaster $stem$stronger] ne "NULL" && [llength [get_lib_cells -quiet */$stem$stronger]]} {
+      set master [[ord::get_db] findMaster $stem$stronger]
+      if {$master ne "NULL" && [$master getWidth] == $width && [llength [get_lib_cells -quiet */$stem$stronger]]} {
         lappend resizes [list $inst $stem$stronger]
         break
       }
@@ -718,8 +724,6 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
   foreach entry $resizes {
     lassign $entry inst master
     replace_cell [$inst getName] $master
-    # A larger cell may overlap its neighbours until the placer moves it
-    $inst setPlacementStatus PLACED
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
         lappend changed_nets [$iterm getNet]
