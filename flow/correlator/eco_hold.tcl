@@ -20,6 +20,8 @@ set eco_repeater sky130_fd_sc_hd__buf_8
 # A late port register with no earlier sink leaf may hang on an upper tree net whose driver's slew
 # at ss is at most this, which keeps its clock pin under sign-off's 150 ps at tt
 set eco_upper_net_slew 0.2
+# Detailed routing of the whole block anew after each round, from the guides (see the round)
+set eco_route_all 1
 # Sessions of antenna repair, each routing anew the net of the last one's pin without access
 set eco_antenna_tries 8
 # Antenna repair before the ECO's timing. On the clean rebuild of 9c5baf4 every try on the detailed
@@ -775,7 +777,11 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
   }
   require_legal_placement $stage
 
-  # Only the changed nets are routed again
+  # The changed nets get new global routes. With eco_route_all, every signal and clock net then
+  # loses its wires and the detailed router routes the block anew from the guides; otherwise only
+  # the changed nets are routed again. The incremental route of 15 repeaters, 8 hold cells and 6
+  # clock delay cells on the clean rebuild of 9c5baf4 kept 204 shorts through 40 iterations, on
+  # nets beside the new cells whose wires it had kept.
   foreach net $changed_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -783,6 +789,15 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
   }
   global_connect
   global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose
+  if {$eco_route_all} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    puts "Wires of $destroyed nets destroyed; the block is routed anew from its guides"
+  }
   file delete $report_dir/${stage}_drc.rpt
   detailed_route_again -output_drc $report_dir/${stage}_drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
