@@ -236,12 +236,17 @@ changed nets are routed again, by incremental global and detailed routing.
 The editing session never extracts, because OpenRCX rewrites every wire in a
 form that the detailed router then reads with diagonal segments (DRT-1010).
 
-The stage repairs antennas first, in a session of its own, so that the
-diodes are in the extraction that it times. In the third full run the diodes
-came after the ECO, and a 1.15 mm net from a buf_16 to four shadow registers
-of the register file, with 15 diodes, read 0.877 ns at its far end at ss
-against the 0.75 ns limit. ``antenna_fill.tcl`` then repairs only what the
-ECO's new routes break, and its log counts the diodes it adds.
+Antennas are repaired after the ECO, in ``antenna_fill.tcl``. In the third
+full run the diodes that came there loaded a 1.15 mm net from a buf_16 to
+four shadow registers of the register file (15 diodes), which then read
+0.877 ns at its far end at ss against the 0.75 ns limit. The ECO can repair
+antennas first, in sessions of its own, so that its extraction sees the
+diodes (``eco_antennas_first``), but on the detailed routes of the clean
+rebuild of ``9c5baf4`` every such try stopped in the router: at a RESET_B
+pin without an access point (DRT-1231), and with those nets routed anew, at
+the router's connectivity check (DRT-0206). The setting is therefore off,
+and the ECO's slew repair acts from 0.65 ns at ss, leaving the diodes
+0.1 ns. ``antenna_fill.tcl`` logs the diodes it adds.
 
 Each mode's session also lists the port registers with their offset from
 their clock's mean latency at ss: in func without the reset pins, since the
@@ -263,10 +268,18 @@ pins are held to 150 ps at tt), and failing that the gate takes its clock
 input from an earlier leaf. The moves are made in the first round, so that
 the second can repair the hold that they cost.
 
-The func session lists the pins over 0.70 ns of slew at ss (the limit less
-0.05 ns). Each such net's driver takes its family's strongest size, and a
-net whose far pins stay over gets a buf_8 halfway between its driver and the
-centre of its loads.
+The func session lists the pins over 0.65 ns of slew at ss. Each such net's
+driver takes its family's strongest size of the same width, since a wider
+cell moves under other nets' wires, and a net whose pins stay over gets a
+buf_8 halfway between its driver and the centre of its loads.
+
+Routing only the changed nets again kept 318 shorts (with wider drivers)
+and then 204 (15 repeaters, 6 hold cells, 6 clock delay cells) through 40
+iterations on the clean rebuild of ``9c5baf4``, largely on nets beside the
+new cells whose wires the router had kept. After the incremental global
+route of each round, the stage therefore destroys every signal and clock
+wire and routes the block anew from its guides (``eco_route_all``); no full
+run has finished with it yet.
 
 Accumulator row
 ---------------

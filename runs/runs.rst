@@ -144,3 +144,48 @@ column.
      - DRC, LVS and antennas pass
      - 702,988
      - signoff_third.rst
+   * - clean rebuild of 7a2e4eb, and of ed3b144
+     - tree stage (stopped)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not recorded
+     - signoff_fourth.rst
+   * - ECO trial on the third run's routed database (65eaad0 ECO)
+     - ECO, one round
+     - +0.629 (extracted, ss)
+     - 0
+     - +0.063 (ff)
+     - not run
+     - 0 router violations
+     - not recorded
+     - signoff_fourth.rst
+   * - clean rebuild of a87ad23
+     - global route, stopped at the timing gate
+     - -0.487
+     - -2.411
+     - +0.100
+     - 95 gcells at SRAM edges, 6 elsewhere
+     - not run
+     - not recorded
+     - signoff_fourth.rst
+   * - tree-stage trial of the delay-chain trim, on the placement of a87ad23
+     - tree stage
+     - +0.101 (-0.933 before repair; -1.620 without the trim)
+     - 0
+     - +0.096 (-1.021 before repair; -1.654 without)
+     - not run
+     - not run
+     - not recorded
+     - signoff_fourth.rst
+   * - clean rebuild of 9c5baf4 (fourth run)
+     - ECO stage (stopped twice in its routing)
+     - +0.674 (extracted detailed routes, ss)
+     - 0
+     - +0.007 (ff, before the ECO)
+     - 92 gcells, all at SRAM edges
+     - 0 router violations before the ECO; 318 and 204 after its incremental routes
+     - not recorded
+     - signoff_fourth.rst

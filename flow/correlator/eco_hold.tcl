@@ -779,7 +779,7 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
 
   # The changed nets get new global routes. With eco_route_all, every signal and clock net then
   # loses its wires and the detailed router routes the block anew from the guides; otherwise only
-  # the changed nets are routed again. The incremental route of 15 repeaters, 8 hold cells and 6
+  # the changed nets are routed again. The incremental route of 15 repeaters, 6 hold cells and 6
   # clock delay cells on the clean rebuild of 9c5baf4 kept 204 shorts through 40 iterations, on
   # nets beside the new cells whose wires it had kept.
   foreach net $changed_nets {

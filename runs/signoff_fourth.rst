@@ -1,0 +1,172 @@
+Fourth full run: clean rebuild of 9c5baf4, stopped in the ECO stage
+====================================================================
+
+This run rebuilt the block from a clean checkout of commit 9c5baf4 with one
+``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8``. It reached the detailed
+routes with no router violation and good timing, and then stopped in the ECO
+stage, which was changed and restarted four times on the same detailed
+routes. No sign-off run, project check or hand-off build came from it, so
+the README's figures still come from the third full run
+(``runs/signoff_third.rst``, 7eadc88).
+
+.. image:: route_9c5baf4.png
+   :width: 480
+   :alt: Detailed routes of the fourth full run, before the ECO
+
+Runs that led to it
+-------------------
+
+Three clean rebuilds stopped before this one, and one ECO trial ran on the
+third full run's routed database. Each showed a cause that a commit then
+fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it showed
+     - Fix
+   * - clean rebuild of 7a2e4eb
+     - the tree stage stopped (cts.tcl: empty operand) where a port
+       register's leaf had no latency
+     - ed3b144 updated the timer first; not the cause
+   * - clean rebuild of ed3b144
+     - the same stop at the leaf ``clknet_1_1__leaf_u_register_file\/g_telescope\[0\].delay_clk``:
+       its driver is not found once the escapes are stripped from its name,
+       and on the third full run's database that lookup missed 6,330 pins,
+       all on tree buffers below clock gates
+     - a87ad23: ``sta_pin`` looks a pin up by its database name first; the
+       split of slow tree nets, the gate resize and the port-register moves
+       had skipped every gated subtree without a word
+   * - ECO trial on the third full run's routed database (5_route.odb, fill
+       removed)
+     - one round: pins over 0.70 ns at ss from 32 to 0 (a buf_8 repeater on
+       the 1.15 mm net, one mux4 upsized), clk_fab port skew 0.756 to
+       0.581 ns, clk_core in shift and capture 1.579 to 1.345 ns, hold
+       +0.063 ns at ff, setup +0.629 ns unchanged. A first try moved an
+       accumulator register 1.9 ns earlier, to its clock's mean, and missed
+       hold at its SRAM's chip select by 1.3 ns at ss
+     - 65eaad0: antennas before the ECO's timing, port registers of every
+       mode by the smallest shift, slews by driver size or repeater
+   * - clean rebuild of a87ad23
+     - the global-route gate stopped the flow at setup -0.487 ns: a frame
+       scheduler counter path launched on the ungated clk_core tree behind
+       six delay buffers of the latency balancer (6.685 ns at ss) and
+       captured below its gate at 3.956 ns
+     - 9c5baf4: the chain loses as many delay buffers as the difference of
+       the ungated and gated registers' mean latency holds; on the same
+       placement, setup before repair -1.620 to -0.933 ns, hold -1.654 to
+       -1.021 ns
+   * - clean rebuild of 9c5baf4, first ECO try (this run)
+     - the ECO stage's antenna repair stopped with DRT-1231 at
+       u_window/blank_count0[21]/RESET_B; routing again in the same session
+       got past it, then stopped at u_sample_capture/capture_data[24]/RESET_B;
+       after a third route in the same session 6,805 violations stood through
+       40 iterations
+     - 101f22b and 88e7d4a: each antenna-repair try is a session of its own
+       on the routed database, and the nets of pins without an access point
+       named by earlier tries are routed anew from their guides (placement
+       padding for the diodes, tried in 101f22b, changed nothing: no diode
+       abuts blank_count0[21])
+   * - clean rebuild of 9c5baf4, second and third ECO tries (this run)
+     - with each antenna-repair try in a session of its own, try 1 stopped at
+       blank_count0[21], try 2 (net2736 routed anew) at capture_data[24], and
+       try 3 (net2736 and dig_rst_n routed anew) reached 30 violations and
+       then stopped at the router's connectivity check (DRT-0206)
+     - c066b86: antennas are repaired after the ECO again, in
+       ``antenna_fill.tcl`` as in the third full run, and the ECO's slew
+       repair acts from 0.65 ns at ss to leave the diodes room
+
+How it was built
+----------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=1`` in a fresh clone ran
+synthesis, floorplan, placement, the tree stage and both routing stages at
+9c5baf4. The commits after it change only the ECO and antenna stages, the
+pending list and the notes, and ``make`` restarted at the ECO stage after
+each ECO fix. Two clean syntheses of the same commit gave different
+netlists (about 1,000 lines apart, in ABC's pin order), so a rebuild places
+differently: the clean rebuild of a87ad23 read +0.684 ns at placement, this
+one +0.606 ns.
+
+Stages up to the detailed routes
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures (setup at ss, hold at ff unless named)
+   * - placement (ideal clocks)
+     - setup +0.606 ns, hold -0.241 ns before the tree
+   * - tree stage, delay-chain trim
+     - clk_core: 372 ungated registers at 5.614 ns, 10,185 gated at 4.846 ns;
+       two of the chain's five delay buffers removed (1.703 ns in all);
+       none on clk_fab (37 at 3.467, 162 at 3.272) or clk_dig
+   * - tree stage, before and after repair
+     - setup -0.619 ns, hold -0.926 ns (total -188 ns) before; +0.189 and
+       +0.097 ns after
+   * - global route and its repair
+     - setup +0.095 ns, hold +0.100 ns; overflow 92 gcells, all in the rows
+       of the SRAM top edges, none elsewhere
+   * - detailed route
+     - 0 violations after the last iteration, 2,614,611 um of wire
+   * - extracted detailed routes (the ECO's first timing)
+     - setup +0.674 ns; hold +0.007 ns at ff and +0.074 ns at tt, six
+       endpoints under the ECO's 0.06 ns margin; port registers: clk_core
+       3 of 17 over 0.5 ns in func (+0.545 ns), clk_fab 4 of 187 over
+       0.6 ns (+0.925 ns at u_register_file/shadow_delays[10]), clk_core
+       within 1.5 ns in shift and capture (+1.180 ns), clk_dig within its
+       limit; 76 pins over 0.65 ns of slew at ss, worst 1.127 ns at the
+       inputs of eight slew buffers behind one twiddle-ROM select driver
+
+Against the clean rebuild of a87ad23 on the same flow before the delay-chain
+trim, the global routes went from -0.487 to +0.095 ns of setup, and the
+overflow away from the SRAM edges from 6 gcells to none.
+
+The ECO stage on these routes
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - What it did
+     - Result
+   * - antennas first (a2871fe, then 88e7d4a)
+     - antenna repair on the detailed routes before the ECO's timing
+     - stopped in the router, as listed above; antenna repair moved back
+       after the ECO (c066b86)
+   * - 1 (c066b86)
+     - 6 clock delay cells and 2 moves for port registers, 6 hold cells,
+       and for slew stronger (wider) drivers and repeaters; the try's cell
+       report was overwritten by the next try, so their count is not kept
+     - the incremental route kept 318 violations (260 shorts) through 40
+       iterations, most on nets of the window buffer and the sine ROM
+       beside the resized drivers
+   * - 2 (7ecbf1a)
+     - the same, with stronger drivers only of the same width (one) and
+       15 buf_8 repeaters
+     - 204 violations (164 shorts) through 40 iterations, largely between
+       the repeaters' nets and nets beside them whose wires the router had
+       kept, and some between nets that the ECO had not touched
+   * - 3 (de2eb30)
+     - the same edits, then every signal and clock wire destroyed, so that
+       the block is routed anew from its guides
+     - @@TRY3@@
+
+The ECO found no earlier sink leaf, upper net or clock-input leaf for the
+register file's shadow delay registers below the four telescope delay gates
+(needs of 0.25 to 0.48 ns), so clk_fab's port skew would stay over its
+limit on this build even with a clean ECO route; in the ECO trial on the
+third run's database the same registers had found earlier leaves.
+
+Not run or not checked
+----------------------
+
+Antenna repair after the ECO, fill, the final views, ``signoff run``, the
+project checks and the hand-off views were not reached. The IHP reference's
+own sign-off configuration was run with ``--release`` on the third run's
+synthesis, since a release run admits no ``--only``: it passes six checks
+and fails the 23 that need a layout or a final netlist, which the reference
+does not have, or a recorded row (``record``).

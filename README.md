@@ -13,18 +13,25 @@ RTL is synthesized for IHP SG13G2 as the reference.
 
 <img src="runs/route_7eadc88.png" width="480" alt="Routed layout: delay lines along the bottom, corner-turn banks in the middle, accumulator banks along the top, keep-out at the lower right">
 
-The block is **not signed off**. The third full run (built and checked at
-commit `7eadc88`, `runs/signoff_third.rst`) is routed and streamed to GDS at
-full size, and `signoff run` passes 27 checks, DRC, LVS, antennas, setup and
-hold in every mode and corner, equivalence, crossings and static IR drop
-among them. Two checks fail, with their rows in `signoff/pending`: the
-port-register skew of clk_fab in func (0.756 ns against 0.6) and of clk_core
-in shift and capture (1.579 ns against 1.5), and 19 pins over the 0.75 ns
-slew limit at ss behind antenna diodes. The run's verdict is SIGNOFF FAIL
-rather than OPEN, because the pending list still held a row for the
-clock-pin slew, which now passes (140.9 ps against 150 ps at tt). That row
-has since been removed, and `signoff run --only clocks,electrical` on the same
-build with the updated list reads open for both checks.
+The block is **not signed off**. The last complete sign-off run is still the
+third full run (built and checked at commit `7eadc88`,
+`runs/signoff_third.rst`): routed and streamed to GDS at full size, with 27
+checks of `signoff run` passing, DRC, LVS, antennas, setup and hold in every
+mode and corner, equivalence, crossings and static IR drop among them, and
+two failing, with their rows in `signoff/pending`: the port-register skew of
+clk_fab in func (0.756 ns against 0.6) and of clk_core in shift and capture
+(1.579 ns against 1.5), and 19 pins over the 0.75 ns slew limit at ss behind
+antenna diodes.
+
+A fourth full run, a clean rebuild of `9c5baf4` (`runs/signoff_fourth.rst`),
+carries the fixes since: a trimmed delay chain on the ungated clk_core tree,
+timer lookups that no longer skip the gated subtrees, and an ECO stage that
+also corrects port registers in every mode and slews by repeaters. It reached
+the detailed routes with no violation, setup +0.674 ns at ss and no overflow
+away from the SRAM edges, and then stopped in the ECO stage, whose
+incremental detailed route kept 204 to 318 shorts around the new cells. That
+stage now routes the block anew from its guides after each round; no full
+run has finished with it.
 
 **RTL freeze** is at commit `11d2867`, the last change to `rtl/`. The outline
 is fixed in the flow's settings and in the locked limits: die 3,064.08 x
@@ -68,7 +75,10 @@ power (5 mW each, as the specification sets for IR analysis) and the IR drop.
 ## Release 1.0
 
 Release 1.0 is **not declared**: `signoff run --release` admits nothing
-open, and two checks are open. What a release will hold is in place and was
+open, and two checks are open. The IHP reference cannot pass a release run
+either: such a run admits no `--only`, and it fails the 23 checks that need
+a layout or a final netlist, which the requirements do not give the
+reference (run on the third run's IHP synthesis; six checks pass). What a release will hold is in place and was
 built from the third full run:
 
 - the sky130 GDS and the LEF abstract, with the keep-out left open on met1 to
@@ -94,18 +104,30 @@ and electrical, and every project check listed above.
 
 ## Open
 
-- Port-register skew. clk_fab reads 0.756 ns at ss in func (9 of 196
-  registers): the register file's shadow delay registers sit behind two
-  clock-pin slew buffers in series below the telescope delay gates, because
-  the second round of clock-pin slew repair stacked a buffer behind the
-  first. The repair now resizes the first round's buffer instead (committed
-  after the run; at the tree stage it took the late side from +0.593 to
-  +0.433 ns), but no full run has used it yet. clk_core reads 1.579 ns in
-  shift and capture at u_accumulator/u_accumulator_bank3/read_pending[0],
-  which the tree left late; the hold ECO only corrects early port registers.
-- Slew at ss: 19 pins up to 0.877 ns, at the register file's shadow inputs
-  behind antenna diodes. Antenna repair runs after the hold ECO's slew repair
-  and nothing resizes the drivers behind the new diodes.
+- Port-register skew (third full run: clk_fab 0.756 ns in func, clk_core
+  1.579 ns in shift and capture). The register file's shadow delay registers
+  sit below the four telescope delay gates, whose subtrees the tree leaves
+  late; on the fourth run's detailed routes they read +0.925 ns at ss. The
+  ECO now moves port registers in every mode (on the third run's routes it
+  took clk_fab to 0.581 ns and shift to 1.345 ns), but on the fourth run's
+  routes it found no earlier leaf below those gates or for their clock
+  inputs within 300 um. Three attempts have missed it (port taps at the tree
+  stage, slew buffers resized rather than stacked, the ECO's moves); the next
+  is to build the telescope gates' subtrees with the latency of the rest of
+  clk_fab at the tree stage.
+- Slew at ss (third full run: 19 pins up to 0.877 ns behind antenna diodes).
+  The ECO repairs from 0.65 ns at ss with same-width drivers and repeaters,
+  but the diodes still come after it: antenna repair before the ECO stopped
+  in the router on the fourth run's routes (DRT-1231 at RESET_B pins, then
+  DRT-0206), and no full run has checked the new order.
+- The ECO's routing. Routing only the changed nets kept 318 and then 204
+  shorts through 40 iterations on the fourth run; the stage now routes the
+  whole block anew from its guides after each round, which no full run has
+  finished. `antenna_fill.tcl` still routes again in the same session after
+  DRT-1231, which started from the failed route's partial state when tried
+  in the ECO stage.
+- Two clean syntheses of one commit give netlists about 1,000 lines apart
+  (ABC's pin order), so rebuilds place and route differently.
 - Every figure through the SRAM macros is an estimate, since their Liberty is
   typical only, and so are the macros' power and the IR drop.
 - Global routing leaves overflow only in the gcell rows of the SRAM top edges
@@ -153,7 +175,7 @@ kits in `$PDK_ROOT` with OpenROAD-flow-scripts' platform files in
 | `make bench` | `signoff run signoff/correlator.toml --only lock,design,bench` |
 | `make synth floorplan place cts route final` | the implementation flow by stage (`flow/flow.mk`), each stage saving its database; `route` includes the hold ECO on the detailed routes |
 | `make synth-ihp` | the IHP SG13G2 reference synthesis |
-| `make signoff` | every stage to GDS, ECO included, then `signoff run signoff/correlator.toml` in every mode and corner, the IHP reference's configuration, and `make project-checks`; `SIGNOFF_RECORD=1` records the figures; it runs for about two hours and stays out of CI |
+| `make signoff` | every stage to GDS, ECO included, then `signoff run signoff/correlator.toml` in every mode and corner, the IHP reference's configuration, and `make project-checks`; `SIGNOFF_RECORD=1` records the figures, `SIGNOFF_RELEASE=1` judges by the release bars; it runs for about three hours and stays out of CI |
 | `make project-checks` | floorplan targets on the routed database, scan shift, four-state reset, IHP against sky130 spectra, and two reports (clocks with port-register spread, placed cell count), one summary line each |
 | `make handoff`, `make handoff-check` | the hand-off views from the final database into `build/correlator/handoff/`, and the checks of each view; `make test-handoff` shows each check failing on a bad view |
 | `make check-floorplan` | the floorplan targets on the placed design; `make test-check-floorplan`, `test-check-floorplan-routed`, `test-scan-check`, `test-reset-xcheck` and `test-ihp-compare` show each check failing on a bad input |
