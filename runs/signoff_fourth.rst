@@ -159,7 +159,13 @@ The ECO found no earlier sink leaf, upper net or clock-input leaf for the
 register file's shadow delay registers below the four telescope delay gates
 (needs of 0.25 to 0.48 ns), so clk_fab's port skew would stay over its
 limit on this build even with a clean ECO route; in the ECO trial on the
-third run's database the same registers had found earlier leaves.
+third run's database the same registers had found earlier leaves. Read on
+the extracted detailed routes at ss: the gates sit at mid-die (y about
+690 um) on one clk_fab leaf at 2.02 ns, their outputs at 2.34 to 2.37 ns;
+each gate's first tree buffer reaches 2.71 to 2.78 ns, and its two leaf
+nets run down towards the registers at the bottom edge (y about 50 um) with
+up to 0.79 ns of slew, so that the registers' slew buffers end at about
+4.1 ns, against a clk_fab mean of 3.5 ns.
 
 Not run or not checked
 ----------------------

@@ -106,15 +106,17 @@ and electrical, and every project check listed above.
 
 - Port-register skew (third full run: clk_fab 0.756 ns in func, clk_core
   1.579 ns in shift and capture). The register file's shadow delay registers
-  sit below the four telescope delay gates, whose subtrees the tree leaves
-  late; on the fourth run's detailed routes they read +0.925 ns at ss. The
+  sit at the bottom edge beside the delay lines and their four telescope
+  delay gates at mid-die, about 640 um away, so each gated subtree runs on
+  leaf nets that read up to 0.79 ns of slew at ss when extracted; on the
+  fourth run's detailed routes the registers read +0.925 ns at ss. The
   ECO now moves port registers in every mode (on the third run's routes it
   took clk_fab to 0.581 ns and shift to 1.345 ns), but on the fourth run's
   routes it found no earlier leaf below those gates or for their clock
   inputs within 300 um. Three attempts have missed it (port taps at the tree
   stage, slew buffers resized rather than stacked, the ECO's moves); the next
-  is to build the telescope gates' subtrees with the latency of the rest of
-  clk_fab at the tree stage.
+  is to place each telescope delay gate beside its shadow registers, or to
+  buffer those long gated leaf nets at the tree stage.
 - Slew at ss (third full run: 19 pins up to 0.877 ns behind antenna diodes).
   The ECO repairs from 0.65 ns at ss with same-width drivers and repeaters,
   but the diodes still come after it: antenna repair before the ECO stopped
