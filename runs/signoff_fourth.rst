@@ -153,7 +153,15 @@ The ECO stage on these routes
    * - 3 (de2eb30)
      - the same edits, then every signal and clock wire destroyed, so that
        the block is routed anew from its guides
-     - @@TRY3@@
+     - the whole-block route reached 0 violations in 8 iterations (about
+       20 minutes). Timing on the new routes: setup +0.634 ns at ss, hold
+       +0.004 ns at ff (four endpoints under the 0.06 ns margin), clk_core
+       port registers in func 0.384 ns (was 0.545), clk_fab 0.921 ns
+       (4 over, the shadow registers), shift and capture 1.178 ns; 13 pins
+       over 0.65 ns of slew at ss, all on the telescope delay gates' clock
+       subtrees (0.820 ns at two slew buffers' inputs), which the ECO's slew
+       repair, made for signal nets, leaves alone. The second round was
+       running when this record was written
 
 The ECO found no earlier sink leaf, upper net or clock-input leaf for the
 register file's shadow delay registers below the four telescope delay gates

@@ -124,8 +124,13 @@ and electrical, and every project check listed above.
   DRT-0206), and no full run has checked the new order.
 - The ECO's routing. Routing only the changed nets kept 318 and then 204
   shorts through 40 iterations on the fourth run; the stage now routes the
-  whole block anew from its guides after each round, which no full run has
-  finished. `antenna_fill.tcl` still routes again in the same session after
+  whole block anew from its guides after each round, which took the fourth
+  run's first round to 0 violations (setup +0.634 ns at ss, hold +0.004 ns
+  at ff), but no full run has finished with it.
+- Slew on clock nets. On the fourth run's routes after the ECO, 13 pins
+  read over 0.65 ns at ss, up to 0.820 ns against the 0.75 ns limit, all on
+  the telescope delay gates' long clock subtrees (see the port skew above);
+  the ECO's slew repair handles signal nets only. `antenna_fill.tcl` still routes again in the same session after
   DRT-1231, which started from the failed route's partial state when tried
   in the ECO stage.
 - Two clean syntheses of one commit give netlists about 1,000 lines apart
