@@ -28,10 +28,12 @@ carries the fixes since: a trimmed delay chain on the ungated clk_core tree,
 timer lookups that no longer skip the gated subtrees, and an ECO stage that
 also corrects port registers in every mode and slews by repeaters. It reached
 the detailed routes with no violation, setup +0.674 ns at ss and no overflow
-away from the SRAM edges, and then stopped in the ECO stage, whose
-incremental detailed route kept 204 to 318 shorts around the new cells. That
-stage now routes the block anew from its guides after each round; no full
-run has finished with it.
+away from the SRAM edges. The ECO stage's incremental detailed route then
+kept 204 to 318 shorts around the new cells, so the stage now routes the
+whole block anew from its guides after each round; on this run's first
+round that reached 0 violations with setup +0.634 ns and hold +0.004 ns.
+The run had not reached sign-off when this README was written, so none of
+its figures stand in the table below.
 
 **RTL freeze** is at commit `11d2867`, the last change to `rtl/`. The outline
 is fixed in the flow's settings and in the locked limits: die 3,064.08 x
