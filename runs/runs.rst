@@ -181,11 +181,11 @@ column.
      - not recorded
      - signoff_fourth.rst
    * - clean rebuild of 9c5baf4 (fourth run)
-     - ECO stage (stopped twice in its routing)
-     - +0.674 (extracted detailed routes, ss)
+     - ECO stage (its incremental routes kept 318 and 204 violations; the whole-block route completed)
+     - +0.630 (extracted, ss, after the ECO; +0.674 before)
      - 0
-     - +0.007 (ff, before the ECO)
+     - +0.059 (ff, after the ECO; +0.007 before)
      - 92 gcells, all at SRAM edges
-     - 0 router violations before the ECO; 318 and 204 after its incremental routes
+     - 0 router violations after the ECO's whole-block route
      - not recorded
      - signoff_fourth.rst

@@ -1,11 +1,11 @@
-Fourth full run: clean rebuild of 9c5baf4, stopped in the ECO stage
-====================================================================
+Fourth full run: clean rebuild of 9c5baf4, through the ECO stage
+================================================================
 
 This run rebuilt the block from a clean checkout of commit 9c5baf4 with one
 ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8``. It reached the detailed
-routes with no router violation and good timing, and then stopped in the ECO
-stage, which was changed and restarted four times on the same detailed
-routes. No sign-off run, project check or hand-off build came from it, so
+routes with no router violation and good timing; the ECO stage was then
+changed and restarted five times on the same detailed routes before it
+completed. No sign-off run, project check or hand-off build came from it, so
 the README's figures still come from the third full run
 (``runs/signoff_third.rst``, 7eadc88).
 
@@ -160,8 +160,14 @@ The ECO stage on these routes
        (4 over, the shadow registers), shift and capture 1.178 ns; 13 pins
        over 0.65 ns of slew at ss, all on the telescope delay gates' clock
        subtrees (0.820 ns at two slew buffers' inputs), which the ECO's slew
-       repair, made for signal nets, leaves alone. The second round was
-       running when this record was written
+       repair, made for signal nets, leaves alone. The second round placed
+       4 hold cells and 3 repeaters, routed the block anew to 0
+       violations, and the stage wrote ``5_3_eco.odb`` with setup +0.630 ns
+       at ss, hold +0.059 ns at ff (+0.102 ns at tt), every mode at or
+       above zero; clk_core port registers 0.395 ns in func and 1.179 ns in
+       shift and capture, clk_fab 0.922 ns (4 of 187 over 0.6 ns); 7 pins
+       over 0.65 ns of slew, 4 of them over 0.75 ns (0.819 ns), all on the
+       telescope gates' clock subtrees
 
 The ECO found no earlier sink leaf, upper net or clock-input leaf for the
 register file's shadow delay registers below the four telescope delay gates
@@ -179,7 +185,9 @@ Not run or not checked
 ----------------------
 
 Antenna repair after the ECO, fill, the final views, ``signoff run``, the
-project checks and the hand-off views were not reached. The IHP reference's
+project checks and the hand-off views had not run when this record was
+written; the build went on with them. The run's clone still held the
+emptied pending list of a47ba0b, so its verdict cannot be OPEN as built. The IHP reference's
 own sign-off configuration was run with ``--release`` on the third run's
 synthesis, since a release run admits no ``--only``: it passes six checks
 and fails the 23 that need a layout or a final netlist, which the reference

@@ -30,10 +30,12 @@ also corrects port registers in every mode and slews by repeaters. It reached
 the detailed routes with no violation, setup +0.674 ns at ss and no overflow
 away from the SRAM edges. The ECO stage's incremental detailed route then
 kept 204 to 318 shorts around the new cells, so the stage now routes the
-whole block anew from its guides after each round; on this run's first
-round that reached 0 violations with setup +0.634 ns and hold +0.004 ns.
-The run had not reached sign-off when this README was written, so none of
-its figures stand in the table below.
+whole block anew from its guides after each round. With that the stage
+completed: setup +0.630 ns at ss and hold +0.059 ns at ff in every mode,
+port registers within their limits except clk_fab's (0.922 ns), and four
+pins over the slew limit (0.819 ns), all on the telescope delay gates'
+clock subtrees. The run had not reached sign-off when this README was
+written, so none of its figures stand in the table below.
 
 **RTL freeze** is at commit `11d2867`, the last change to `rtl/`. The outline
 is fixed in the flow's settings and in the locked limits: die 3,064.08 x
@@ -127,12 +129,12 @@ and electrical, and every project check listed above.
 - The ECO's routing. Routing only the changed nets kept 318 and then 204
   shorts through 40 iterations on the fourth run; the stage now routes the
   whole block anew from its guides after each round, which took the fourth
-  run's first round to 0 violations (setup +0.634 ns at ss, hold +0.004 ns
-  at ff), but no full run has finished with it.
-- Slew on clock nets. On the fourth run's routes after the ECO, 13 pins
-  read over 0.65 ns at ss, up to 0.820 ns against the 0.75 ns limit, all on
-  the telescope delay gates' long clock subtrees (see the port skew above);
-  the ECO's slew repair handles signal nets only. `antenna_fill.tcl` still routes again in the same session after
+  run's two rounds to 0 violations (setup +0.630 ns at ss, hold +0.059 ns
+  at ff after the second), but no full run has reached sign-off with it.
+- Slew on clock nets. On the fourth run's routes after the ECO, 7 pins
+  read over 0.65 ns at ss and 4 over the 0.75 ns limit, up to 0.819 ns, all
+  on the telescope delay gates' long clock subtrees (see the port skew
+  above); the ECO's slew repair handles signal nets only. `antenna_fill.tcl` still routes again in the same session after
   DRT-1231, which started from the failed route's partial state when tried
   in the ECO stage.
 - Two clean syntheses of one commit give netlists about 1,000 lines apart
