@@ -8,6 +8,75 @@ load_stage $build_dir/2_2_pdn.odb func
 replace_scan_flops $scan_enable_port
 global_connect
 
+# Clock gates beside their port registers
+# The placer sets a clock gate beside the logic that makes its enable, and a register beside its
+# data. In the clean rebuild of 9c5baf4 the register file's four telescope delay gates sat 1.3 mm
+# above nine of their ten shadow registers (port registers of clk_fab at the bottom edge); the tree
+# builder then put each gate half-way down, and its subtree ran 640 um down to those nine and
+# 830 um up to the tenth, with leaf slews up to 0.79 ns at ss after extraction and the registers
+# 0.92 ns after the clock's mean. A gate with port registers among at most max_sinks registers
+# moves to its registers' median, and each of its port registers farther than the reach from that
+# median joins it, so that the gate's subtree stays short; the enable and data nets that grow
+# long are signal nets, buffered by the electrical repair that follows.
+proc gather_port_gates {max_sinks reach report} {
+  set port_insts {}
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    dict set port_insts [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+  }
+  set record [open $report w]
+  set gates 0
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set ports {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst || [$iterm isOutputSignal]} continue
+      lappend sinks [$iterm getInst]
+      if {[dict exists $port_insts [$iterm getInst]]} {
+        lappend ports [$iterm getInst]
+      }
+    }
+    if {![llength $ports] || [llength $sinks] > $max_sinks} continue
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lassign [$sink getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set middle [expr {[llength $sinks] / 2}]
+    set mx [lindex [lsort -integer $xs] $middle]
+    set my [lindex [lsort -integer $ys] $middle]
+    set limit [expr {int($reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set moves {}
+    foreach candidate [concat [list $inst] $ports] {
+      lassign [$candidate getLocation] x y
+      if {abs($x - $mx) + abs($y - $my) > $limit} {
+        lappend moves [list $candidate $x $y]
+      }
+    }
+    if {![llength $moves]} continue
+    incr gates
+    puts $record [format "%s: %d registers, %d port registers, median (%.1f, %.1f) um" [$inst getName] \
+      [llength $sinks] [llength $ports] [expr {$mx / 1000.0}] [expr {$my / 1000.0}]]
+    foreach move $moves {
+      lassign $move candidate x y
+      $candidate setLocation $mx $my
+      $candidate setPlacementStatus PLACED
+      incr moved
+      puts $record [format "  %s from (%.1f, %.1f) um" [$candidate getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+  }
+  puts $record "$gates gates, $moved cells moved"
+  close $record
+  puts "Port register gates gathered: $gates gates, $moved cells moved"
+}
+
 # Global placement, by wire length first and by timing once the large nets are split
 # conb_1 beside some cells breaks npc.2, so tie cells keep a site free on each side.
 set_placement_padding -masters $tie_master -left 1 -right 1
@@ -24,6 +93,7 @@ foreach port {LO HI} {
 split_high_fanout_nets $fanout_threshold $fanout_buffer $fanout_bin
 global_connect
 global_placement -incremental -timing_driven -density $place_density
+gather_port_gates $port_gate_max_sinks $port_tap_reach $report_dir/3_place_port_gates.rpt
 estimate_parasitics -placement
 
 # Ports buffered, then slew, capacitance and fanout repaired

@@ -126,6 +126,8 @@ set port_tap_tolerance 0.15
 set port_tap_offset_weight 5000.0
 # A register moved to a leaf further away than this left that leaf's slew buffer with a 1.27 ns input
 set port_tap_reach 300.0
+# Clock gates with at most this many registers move to them when they clock port registers
+set port_gate_max_sinks 32
 # Setup keeps a margin for the routed wires, and hold one for extracted against estimated wires.
 set cts_setup_margin 0.2
 # Sign-off allows 150 ps at typical on every clock pin, about 0.3 ns at the slow corner.
