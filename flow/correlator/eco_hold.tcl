@@ -702,12 +702,13 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getFirstOutput] ne "NULL"} {
       dict set slew_nets $net 1
     }
   }
   set resizes {}
   foreach net [dict keys $slew_nets] {
+    if {[$net getSigType] eq "CLOCK"} continue
     set inst [[$net getFirstOutput] getInst]
     if {![regexp {^(.+_)(\d+)$} [[$inst getMaster] getName] -> stem size]} continue
     # Only a size of the same width: a wider cell moves, lands under other nets' wires, and in the
@@ -758,15 +759,24 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
       lappend repeaters [list $net $loads $x $y $worst]
     }
   }
+  # A clock net gets a clock buffer as its repeater, and its new net stays a clock net. In the
+  # fourth full run the last pins over the limit after the ECO (0.819 ns) were on clock nets,
+  # which the slew repair then left alone.
   foreach entry $repeaters {
     lassign $entry net loads x y worst
     set name [$net getName]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $eco_repeater -net [get_nets $name] -load_pins $loads \
+    set clock_net [expr {[$net getSigType] eq "CLOCK"}]
+    set repeater [expr {$clock_net ? $clock_root_buffer : $eco_repeater}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater -net [get_nets $name] -load_pins $loads \
                                        -location [list [microns $x] [microns $y]] \
                                        -buffer_name eco_slew_ -net_name eco_slew_net_]]
-    lappend changed_nets $net [[$buffer findITerm X] getNet]
+    set repeated_net [[$buffer findITerm X] getNet]
+    if {$clock_net} {
+      $repeated_net setSigType CLOCK
+    }
+    lappend changed_nets $net $repeated_net
     puts $cell_report [format "%-6d %-32s %-80s repeater at (%.0f, %.0f) for %d pins at up to %.3f ns" $round \
-                         $eco_repeater $name [microns $x] [microns $y] [llength $loads] $worst]
+                         $repeater $name [microns $x] [microns $y] [llength $loads] $worst]
   }
   flush $cell_report
 
