@@ -33,6 +33,12 @@ set eco_antennas_first 0
 if {!$eco_antennas_first} {
   set eco_slew_margin 0.1
 }
+# A net that breaks the antenna rule on the ECO's routes gets its diodes, and a new route around
+# them, only after the ECO. In the fourth full run one such net, 1.3 mm from a buf_16 to four
+# shadow registers, read 0.611 ns at ss after the ECO and 0.799 ns at sign-off with three diodes
+# and a longer route. Pins on such nets are repaired from the limit less this margin; on the
+# fourth run's ECO database that took 166 pins on the 417 antenna nets, against 102 at 0.2.
+set eco_antenna_slew_margin 0.25
 
 proc read_corner_parasitics {} {
   global corners parasitics_prefix
@@ -170,6 +176,37 @@ proc write_slews {file mode} {
   }
 }
 
+# Pins over the limit less the antenna margin on nets that break the antenna rule, from the
+# antenna check of the routed database in this session
+proc write_antenna_slews {file mode report_file} {
+  global slew_limit eco_antenna_slew_margin
+  set violations [check_antennas -report_file $report_file]
+  set antenna_nets {}
+  if {[file exists $report_file]} {
+    set handle [open $report_file]
+    foreach {line name} [regexp -all -inline -line {^Net: (\S+)$} [read $handle]] {
+      dict set antenna_nets $name 1
+    }
+    close $handle
+  }
+  if {$violations && ![dict size $antenna_nets]} {
+    fail "check_antennas found $violations violations, and none were read from $report_file"
+  }
+  set_max_transition [expr {$slew_limit - $eco_antenna_slew_margin}] [current_design]
+  tee -variable report {report_check_types -max_slew -violators -no_line_splits -scenes slow -digits 4}
+  set found 0
+  foreach {line pin limit slew slack} [regexp -all -inline -line \
+      {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$} $report] {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
+    if {$net eq "NULL" || ![dict exists $antenna_nets [$net getName]]} continue
+    puts $file [format "antenna_slew %s slow %s %s" $mode $pin $slew]
+    incr found
+  }
+  puts "Antenna nets: [dict size $antenna_nets], pins on them over [expr {$slew_limit - $eco_antenna_slew_margin}] ns at ss: $found"
+}
+
 if {[info exists ::env(ECO_CHECK_MODE)]} {
   set mode $::env(ECO_CHECK_MODE)
   read_db $::env(ECO_CHECK_ODB)
@@ -192,6 +229,7 @@ if {[info exists ::env(ECO_CHECK_MODE)]} {
   write_mode_ports $file $mode
   if {$mode eq "func"} {
     write_slews $file $mode
+    write_antenna_slews $file $mode $::env(ECO_CHECK_OUT).antennas
   }
   close $file
   exit 0
@@ -220,6 +258,7 @@ proc time_modes {odb label} {
   set misses {}
   set ports {}
   set slews {}
+  set ::antenna_slew_pins {}
   foreach file_name $results {
     set file [open $file_name]
     while {[gets $file line] >= 0} {
@@ -242,6 +281,11 @@ proc time_modes {odb label} {
           lassign $fields -> mode corner pin slew
           dict set slews $pin $slew
         }
+        {^antenna_slew (\S+) (\S+) (\S+) (\S+)$} {
+          lassign $fields -> mode corner pin slew
+          dict set slews $pin $slew
+          dict set ::antenna_slew_pins $pin 1
+        }
         default {
           fail "unread line in $file_name: $line"
         }
@@ -256,7 +300,7 @@ proc time_modes {odb label} {
 }
 
 proc write_timing_report {label worst misses ports slews} {
-  global report_dir stage eco_hold_margin slew_limit eco_slew_margin
+  global report_dir stage eco_hold_margin slew_limit eco_slew_margin eco_antenna_slew_margin
   set file [open $report_dir/${stage}_$label.rpt w]
   puts $file [format "%-8s %-8s %9s %9s" mode corner hold_ns setup_ns]
   dict for {mode mode_slacks} $worst {
@@ -292,7 +336,7 @@ proc write_timing_report {label worst misses ports slews} {
     puts $file [format "  %-16s %5d registers, %d over %.3f ns; worst %+.3f ns at %s" $key $count $over $limit \
                   $worst $worst_pin]
   }
-  puts $file "\nPins over [expr {$slew_limit - $eco_slew_margin}] ns of slew at ss: [dict size $slews]"
+  puts $file "\nPins over [expr {$slew_limit - $eco_slew_margin}] ns of slew at ss, or over [expr {$slew_limit - $eco_antenna_slew_margin}] ns on nets that break the antenna rule: [dict size $slews]"
   dict for {pin slew} $slews {
     puts $file [format "  %-80s %s" $pin $slew]
   }
@@ -698,12 +742,16 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
   # resizer skips some drivers that the timer has not levelized, and in the third full run a 1.15 mm
   # net from a buf_16 read 0.877 ns at its far end, which no size cures.
   set slew_nets {}
+  set antenna_slew_nets {}
   dict for {name slew} $slews {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getFirstOutput] ne "NULL"} {
       dict set slew_nets $net 1
+      if {[dict exists $::antenna_slew_pins $name]} {
+        dict set antenna_slew_nets $net 1
+      }
     }
   }
   set resizes {}
@@ -752,7 +800,8 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
       incr sum_y $y
       lappend loads $pin
     }
-    if {$worst > $slew_limit - $eco_slew_margin && [llength $loads]} {
+    set margin [expr {[dict exists $antenna_slew_nets $net] ? $eco_antenna_slew_margin : $eco_slew_margin}]
+    if {$worst > $slew_limit - $margin && [llength $loads]} {
       lassign [$driver getAvgXY] found x y
       set x [expr {($x + $sum_x / [llength $loads]) / 2}]
       set y [expr {($y + $sum_y / [llength $loads]) / 2}]
