@@ -181,11 +181,11 @@ column.
      - not recorded
      - signoff_fourth.rst
    * - clean rebuild of 9c5baf4 (fourth run)
-     - ECO stage (its incremental routes kept 318 and 204 violations; the whole-block route completed)
-     - +0.630 (extracted, ss, after the ECO; +0.674 before)
+     - sign-off: OPEN, clocks (clk_fab port skew 0.844 ns) and electrical (11 pins up to 0.799 ns at ss) open
+     - +0.614 (sign-off, ss; +0.674 before the ECO)
      - 0
-     - +0.059 (ff, after the ECO; +0.007 before)
+     - +0.059 (ff, sign-off; +0.007 before the ECO)
      - 92 gcells, all at SRAM edges
-     - 0 router violations after the ECO's whole-block route
-     - not recorded
+     - DRC, LVS and antennas pass
+     - 697,829
      - signoff_fourth.rst

@@ -5,9 +5,7 @@ This run rebuilt the block from a clean checkout of commit 9c5baf4 with one
 ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8``. It reached the detailed
 routes with no router violation and good timing; the ECO stage was then
 changed and restarted five times on the same detailed routes before it
-completed. No sign-off run, project check or hand-off build came from it, so
-the README's figures still come from the third full run
-(``runs/signoff_third.rst``, 7eadc88).
+completed. Its sign-off run (section below) left clocks and electrical open.
 
 .. image:: route_9c5baf4.png
    :width: 480
@@ -184,10 +182,54 @@ up to 0.79 ns of slew, so that the registers' slew buffers end at about
 Not run or not checked
 ----------------------
 
-Antenna repair after the ECO, fill, the final views, ``signoff run``, the
-project checks and the hand-off views had not run when this record was
-written; the build went on with them. The run's clone still held the
-emptied pending list of a47ba0b, so its verdict cannot be OPEN as built. The IHP reference's
+Sign-off of the fourth run
+--------------------------
+
+The build went on from the ECO's database through antenna repair, fill and
+the final views; the session that ran it ended during the antenna repair's
+detailed route, and the stage was started again on the same ``5_3_eco.odb``
+after the clone had taken the restored pending list of 57fb0c5 (the ECO
+script's only change since de2eb30 is a comment, and its date was set back
+so that the stage was not redone). Antenna repair took 4 rounds and placed
+3,107 diodes. The tool's verdict::
+
+    SIGNOFF OPEN correlator (not signed off): 26 passed; open: clocks, electrical;
+      not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=6.9783e+05 wire_length_um=2.6018e+06 power_mw=145.32
+      period_ns=12.5 setup_slack_ns=0.61383 hold_slack_ns=0.059074
+
+    fail port_skew/func/ss_100C_1v60/clk_fab: 0.84406 ns (at most 0.6),
+      u_register_file/shadow_delays[10]$_DFF_PN0_/CLK at 4.096, mean 3.252; 4 of 196 port registers over
+    fail slew/func/ss_100C_1v60: 11 pins over; worst u_register_file/shadow_delays[2]$_DFF_PN0_/D
+      0.7985 ns (at most 0.75), ANTENNA_2131/DIODE 0.7985 ns (at most 0.75)
+    pass port_skew/shift/ss_100C_1v60/clk_core: 1.0856 ns (at most 1.5)
+    pass port_skew/func/ss_100C_1v60/clk_core: 0.32917 ns (at most 0.5)
+    pass slew/func/tt_025C_1v80 (clock pins): 143.3 ps (at most 150), 0 of 11273 pins over
+
+The lock check reads "there is no ../shared/lock, so nothing was compared",
+since the clone sat outside the project's folder; ``signoff lock`` in the
+project's checkout passes. The IHP reference's checks (lock, design, size,
+bench, coverage) passed. The project checks: the floorplan targets, scan
+(9 of 9), four-state reset (44 of 44) and the IHP-against-sky130 spectra
+(3 of 3) pass; the clock report gives 0.230 ns at an SRAM clock pin at ss,
+and 48,081 placed standard cells (43,720 logic, 1,254 ties, 3,107 antenna
+diodes). The hand-off views were not built from this run.
+
+Causes read from it:
+
+- clk_fab port skew: the same four shadow registers as before the ECO
+  (see above).
+- Slew: the net ``net4164`` runs 1.3 mm from a buf_16 at y = 1,334 um to
+  four shadow registers' D pins at the bottom edge. On the ECO's database
+  with the ECO's own extraction it read 0.611 ns at ss (wire 0.322 pF, 23
+  resistors), under the ECO's threshold of 0.65 ns; antenna repair then
+  hung three diodes on it and routed it again (41 resistors, 0.303 pF), and
+  sign-off read 0.799 ns. The diodes add 0.003 pF, so the rise is the new
+  route's resistance.
+
+The fifth run (``runs/signoff_fifth.rst``) carries a fix for each at its cause.
+
+The IHP reference's
 own sign-off configuration was run with ``--release`` on the third run's
 synthesis, since a release run admits no ``--only``: it passes six checks
 and fails the 23 that need a layout or a final netlist, which the reference
