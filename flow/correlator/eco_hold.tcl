@@ -747,11 +747,18 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getFirstOutput] ne "NULL"} {
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    if {[$net getSigType] eq "SIGNAL"} {
       dict set slew_nets $net 1
       if {[dict exists $::antenna_slew_pins $name]} {
         dict set antenna_slew_nets $net 1
       }
+    } elseif {[$net getSigType] eq "CLOCK" && [sink_leaf $net]} {
+      # A repeater on a clock net delays every register below it. Only sink leaves take one, and
+      # only from the plain margin: in the first try of the fifth run, repeaters on the clk_core
+      # register tree's first net and a delay net for antenna nets from 0.5 ns put clk_core port
+      # registers 1.514 ns off the mean in shift and left hold at -0.140 ns at ff.
+      dict set slew_nets $net 1
     }
   }
   set resizes {}
