@@ -17,8 +17,6 @@ set eco_port_reset_modes {shift capture}
 # driver is already its family's strongest or the wire still leaves the far pins over.
 set eco_slew_margin 0.05
 set eco_repeater sky130_fd_sc_hd__buf_8
-# Distance from a driver to its loads' centre that one repeater serves
-set eco_repeater_reach 450.0
 # A late port register with no earlier sink leaf may hang on an upper tree net whose driver's slew
 # at ss is at most this, which keeps its clock pin under sign-off's 150 ps at tt
 set eco_upper_net_slew 0.2
@@ -755,13 +753,11 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
       if {[dict exists $::antenna_slew_pins $name]} {
         dict set antenna_slew_nets $net 1
       }
-    } elseif {[$net getSigType] eq "CLOCK"} {
-      # A repeater on a clock net delays every register below it, so clock nets are repaired from
-      # the plain margin only: in the first try of the fifth run, repeaters on the clk_core register
-      # tree's first net (0.519 ns) and on a delay net (0.502 ns), placed for antenna nets from
-      # 0.5 ns, put clk_core port registers 1.514 ns off the mean in shift and left hold at
-      # -0.140 ns at ff. The second try took sink leaves only, and left three nets that drive
-      # clock slew buffers at 0.700 to 0.748 ns.
+    } elseif {[$net getSigType] eq "CLOCK" && [sink_leaf $net]} {
+      # A repeater on a clock net delays every register below it. Only sink leaves take one, and
+      # only from the plain margin: in the first try of the fifth run, repeaters on the clk_core
+      # register tree's first net and a delay net for antenna nets from 0.5 ns put clk_core port
+      # registers 1.514 ns off the mean in shift and left hold at -0.140 ns at ff.
       dict set slew_nets $net 1
     }
   }
@@ -813,42 +809,30 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
     }
     set margin [expr {[dict exists $antenna_slew_nets $net] ? $eco_antenna_slew_margin : $eco_slew_margin}]
     if {$worst > $slew_limit - $margin && [llength $loads]} {
-      lassign [$driver getAvgXY] found driver_x driver_y
-      set centre_x [expr {$sum_x / [llength $loads]}]
-      set centre_y [expr {$sum_y / [llength $loads]}]
-      set distance [microns [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]]
-      set count [expr {max(1, int($distance / $eco_repeater_reach))}]
-      lappend repeaters [list $net $loads $driver_x $driver_y $centre_x $centre_y $count $worst]
+      lassign [$driver getAvgXY] found x y
+      set x [expr {($x + $sum_x / [llength $loads]) / 2}]
+      set y [expr {($y + $sum_y / [llength $loads]) / 2}]
+      lappend repeaters [list $net $loads $x $y $worst]
     }
   }
   # A clock net gets a clock buffer as its repeater, and its new net stays a clock net. In the
   # fourth full run the last pins over the limit after the ECO (0.819 ns) were on clock nets,
   # which the slew repair then left alone.
-  # A net longer than the repeaters' reach gets a chain of them, evenly spaced from its driver to
-  # its loads' centre, so that one round mends it: in the fifth run a buf_8 placed half-way along
-  # a 1.2 mm net still drove 0.66 ns at ss over the 600 um left (0.226 pF).
   foreach entry $repeaters {
-    lassign $entry net loads driver_x driver_y centre_x centre_y count worst
+    lassign $entry net loads x y worst
     set name [$net getName]
     set clock_net [expr {[$net getSigType] eq "CLOCK"}]
     set repeater [expr {$clock_net ? $clock_root_buffer : $eco_repeater}]
-    set targets $loads
-    for {set index $count} {$index >= 1} {incr index -1} {
-      set x [expr {$driver_x + ($centre_x - $driver_x) * $index / ($count + 1)}]
-      set y [expr {$driver_y + ($centre_y - $driver_y) * $index / ($count + 1)}]
-      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater -net [get_nets $name] -load_pins $targets \
-                                         -location [list [microns $x] [microns $y]] \
-                                         -buffer_name eco_slew_ -net_name eco_slew_net_]]
-      set repeated_net [[$buffer findITerm X] getNet]
-      if {$clock_net} {
-        $repeated_net setSigType CLOCK
-      }
-      lappend changed_nets $repeated_net
-      puts $cell_report [format "%-6d %-32s %-80s repeater %d of %d at (%.0f, %.0f) for %d pins at up to %.3f ns" \
-                           $round $repeater $name $index $count [microns $x] [microns $y] [llength $targets] $worst]
-      set targets [list [sta_pin [$buffer getName]/A]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater -net [get_nets $name] -load_pins $loads \
+                                       -location [list [microns $x] [microns $y]] \
+                                       -buffer_name eco_slew_ -net_name eco_slew_net_]]
+    set repeated_net [[$buffer findITerm X] getNet]
+    if {$clock_net} {
+      $repeated_net setSigType CLOCK
     }
-    lappend changed_nets $net
+    lappend changed_nets $net $repeated_net
+    puts $cell_report [format "%-6d %-32s %-80s repeater at (%.0f, %.0f) for %d pins at up to %.3f ns" $round \
+                         $repeater $name [microns $x] [microns $y] [llength $loads] $worst]
   }
   flush $cell_report
 
