@@ -139,7 +139,9 @@ run (``+test=NAME``) or flow run that covers each one.
        (``runs/signoff_second.rst``) capture hold missed at tt (-0.091 ns)
        and ff (-0.068 ns). In the third full run (``runs/signoff_third.rst``,
        7eadc88), after the hold ECO, capture setup and hold pass at every
-       corner (hold +0.060 ns at ff, +0.124 ns at tt)
+       corner (hold +0.060 ns at ff, +0.124 ns at tt); in the fifth
+       (``runs/signoff_fifth.rst``, SIGNOFF PASS) capture hold is
+       +0.030 ns at ff, +0.056 ns at tt and +0.181 ns at ss
    * - C1
      - The locked cell ceiling of 76,000 lets synthesis reach 114,000 cells
        before the size check fails.

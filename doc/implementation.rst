@@ -149,7 +149,7 @@ stage reads the previous stage's database and writes its own under
    * - power grid
      - ``flow/correlator/pdn.tcl``
      - ``2_2_pdn.odb``
-   * - scan flip-flops, placement, scan stitching, repair
+   * - scan flip-flops, placement, scan stitching, clock gates to their port registers, repair
      - ``flow/correlator/place.tcl``
      - ``3_place.odb``
    * - clock trees, repair in func, shift and capture
@@ -158,9 +158,9 @@ stage reads the previous stage's database and writes its own under
    * - global route and repair on it, detailed route
      - ``flow/correlator/global_route.tcl``, ``flow/correlator/route.tcl``
      - ``5_1_grt.odb``, ``5_2_droute.odb``
-   * - antenna repair, then the hold, port-register and slew ECO on the detailed routes
+   * - the hold, port-register and slew ECO on the detailed routes (antenna repair first only with ``eco_antennas_first``, off)
      - ``flow/correlator/eco_hold.tcl``
-     - ``5_3_eco_antennas.odb``, ``5_3_eco.odb``
+     - ``5_3_eco.odb``
    * - antenna repair of the ECO's routes, tie cells cleared of diodes, fill
      - ``flow/correlator/antenna_fill.tcl``
      - ``5_route.odb``
@@ -217,6 +217,25 @@ registers are early or late on average takes its clock input from another
 net, so that no register changes its clock or its enable. Clock pins over
 0.25 ns of slew at ss get a clkbuf_8 at the centroid of their group.
 
+Before the tree, placement moves clock gates to their registers. The placer
+sets a clock gate beside the logic that makes its enable, and a register
+beside its data. In the fourth full run the register file's four telescope
+delay gates sat at y = 1,350 um beside the register file, nine of each
+gate's ten shadow registers (clk_fab port registers) at the bottom edge
+beside the host bridge's delay outputs, and the tenth beside the gate. The
+tree builder then set each gate half-way down, so each gated subtree ran
+640 um one way and 830 um the other, with leaf slews up to 0.79 ns at ss,
+and the registers stood 0.84 ns after clk_fab's mean at sign-off against the
+0.6 ns limit. ``gather_port_gates`` in ``place.tcl`` now takes each clock
+gate that clocks port registers and has at most 32 registers, moves it to
+its registers' median, and moves each of its port registers that lies more
+than 300 um from that median there too; the enable and data nets that grow
+long are signal nets, which the electrical repair that follows buffers. In
+the fifth full run it moved the four delay gates, one shadow register each
+and the read gate of delay line 3 (``3_place_port_gates.rpt``); no clk_fab
+port register then needed a move at the tree stage, and sign-off read
+clk_fab's port skew at 0.140 ns.
+
 What the tree still leaves outside the port-skew limit on the extracted
 routes is corrected in the ECO (below).
 
@@ -246,7 +265,13 @@ rebuild of ``9c5baf4`` every such try stopped in the router: at a RESET_B
 pin without an access point (DRT-1231), and with those nets routed anew, at
 the router's connectivity check (DRT-0206). The setting is therefore off,
 and the ECO's slew repair acts from 0.65 ns at ss, leaving the diodes
-0.1 ns. ``antenna_fill.tcl`` logs the diodes it adds.
+0.1 ns. That margin was not enough in the fourth full run: a 1.3 mm net
+from a buf_16 to four shadow registers read 0.611 ns in the ECO and
+0.799 ns at sign-off, after antenna repair had hung three diodes on it and
+routed it again (the diodes add 0.003 pF; the new route's resistance did
+the rest). The ECO's func session therefore also runs the antenna check on
+the routes it times, and pins on nets that break the rule are repaired from
+0.5 ns at ss. ``antenna_fill.tcl`` logs the diodes it adds.
 
 Each mode's session also lists the port registers with their offset from
 their clock's mean latency at ss: in func without the reset pins, since the
@@ -268,18 +293,24 @@ pins are held to 150 ps at tt), and failing that the gate takes its clock
 input from an earlier leaf. The moves are made in the first round, so that
 the second can repair the hold that they cost.
 
-The func session lists the pins over 0.65 ns of slew at ss. Each such net's
-driver takes its family's strongest size of the same width, since a wider
-cell moves under other nets' wires, and a net whose pins stay over gets a
-buf_8 halfway between its driver and the centre of its loads.
+The func session lists the pins over 0.65 ns of slew at ss (0.5 ns on
+antenna nets). Each such signal net's driver takes its family's strongest
+size of the same width, since a wider cell moves under other nets' wires,
+and a net whose pins stay over gets a buf_8 halfway between its driver and
+the centre of its loads. A clock net gets a clkbuf_16 there instead, but
+only a sink leaf and only from 0.65 ns: in the fifth full run's first ECO
+try, clock repeaters placed from the antenna threshold on the clk_core
+register tree's first net and on a delay net moved clk_core port registers
+to 1.514 ns off the mean in shift and left hold at -0.140 ns at ff.
 
 Routing only the changed nets again kept 318 shorts (with wider drivers)
 and then 204 (15 repeaters, 6 hold cells, 6 clock delay cells) through 40
 iterations on the clean rebuild of ``9c5baf4``, largely on nets beside the
 new cells whose wires the router had kept. After the incremental global
 route of each round, the stage therefore destroys every signal and clock
-wire and routes the block anew from its guides (``eco_route_all``); no full
-run has finished with it yet.
+wire and routes the block anew from its guides (``eco_route_all``). In the
+fourth and fifth full runs each such route ended with no violation in about
+15 to 20 minutes, and the fifth run passed sign-off with it.
 
 Accumulator row
 ---------------

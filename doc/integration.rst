@@ -9,12 +9,13 @@ notes give the chip team what it needs to instantiate, place, route, power and
 test it. The block's function and registers are in the specification and the
 interface specification. Only the interface is repeated here.
 
-The figures come from the rebuild of ``51dcd55`` (run record *Second full
-sign-off run*), read from its reports and from its final database. The third
-full run (commit ``7eadc88``, run record *Third full sign-off run*) rebuilt the
-clock trees and fixed hold by an ECO on the detailed routes. Its figures are
-in the README, and the open items at the end follow it. Pins, grid, scan and
-port budgets did not change between the two. Neither build is **signed off**.
+The block is signed off: the fifth full run (commit ``b8ce0e3``, run record
+*Fifth full run*) gave SIGNOFF PASS, and the hand-off views of release 1.0
+come from its final database. Its figures are in the README. The figures in
+these notes come from the rebuild of ``51dcd55`` (run record *Second full
+sign-off run*) unless a paragraph names another run; pins, grid, scan and port
+budgets have not changed since, while the clock trees, hold and slew were
+closed in the later runs (see the open items at the end).
 
 
 Instantiation
@@ -516,16 +517,13 @@ same 1,072 result words in the rebuild of ``51dcd55``.
 Open items
 ----------
 
-The third full run ends with SIGNOFF FAIL, with 27 checks passed and 2
-failed. Setup, hold in every mode and corner, clock-pin slew, DRC, LVS,
-antennas and IR drop pass. The misses stand in ``signoff/pending`` and in the
-README.
+The fifth full run ends with SIGNOFF PASS and no pending item: every port
+register within its limit at ss (clk_core 0.335 ns in func and 1.228 ns in
+shift and capture, clk_fab 0.140 ns), no pin over the 0.75 ns slew limit,
+hold +0.030 ns at ff and setup +0.632 ns at ss. What stays open:
 
-- At ss, port registers sit up to 0.756 ns from the mean clock arrival on
-  clk_fab in func (0.6 ns allowed), and up to 1.579 ns on clk_core in shift
-  and capture (1.5 ns allowed). clk_core in func passes (0.327 ns).
-- 19 pins exceed the 0.75 ns slew limit at ss (0.877 ns at worst), at register
-  file inputs behind antenna diodes.
+- Hold at ff (30 ps) and the clock-pin slew at tt (147.0 of 150 ps) pass
+  with little margin.
 - DRC did not check density, and the router's checker skips some
   LEF58_ENCLOSURE rules of the kit's LEF.
 - The SRAM figures listed above stay estimates while the macros have only a

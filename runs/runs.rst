@@ -189,3 +189,12 @@ column.
      - DRC, LVS and antennas pass
      - 697,829
      - signoff_fourth.rst
+   * - clean rebuild of b8ce0e3 (fifth run; ECO from dfbfb50)
+     - sign-off: PASS
+     - +0.632 (sign-off, ss; +0.656 before the ECO)
+     - 0
+     - +0.030 (ff, sign-off; -0.039 before the ECO)
+     - 78 gcells, all at SRAM edges
+     - DRC, LVS and antennas pass
+     - 696,427
+     - signoff_fifth.rst

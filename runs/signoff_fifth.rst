@@ -1,0 +1,184 @@
+Fifth full run: clean rebuild of b8ce0e3, SIGNOFF PASS
+=====================================================
+
+This run rebuilt the block from a clean checkout of commit b8ce0e3 with one
+``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8``. Synthesis, floorplan,
+placement, the clock trees, global and detailed routing ran at b8ce0e3 (the
+stages up to the detailed routes have not changed since). The ECO stage was
+stopped twice and started again on the same detailed routes with a changed
+``eco_hold.tcl``; the run that completed used dfbfb50's ECO, and the clone
+then took 7492c75 (the emptied pending list) before antenna repair, fill,
+the final views and sign-off. The flow files of 7492c75 and of bd9d4a0 and
+later are those of dfbfb50.
+
+``signoff run`` gave **SIGNOFF PASS at correlator**, with every check that
+applies passing and no pending row.
+
+.. image:: route_b8ce0e3.png
+   :width: 480
+   :alt: Routed layout of the fifth full run: delay lines along the bottom, corner-turn banks in the middle, accumulator banks along the top, keep-out at the lower right
+
+What changed since the fourth run, and why
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Cause it answers (fourth run)
+   * - b8ce0e3
+     - placement: a clock gate that clocks port registers, with at most 32
+       registers, moves to its registers' median once the timing-driven
+       placement is done, and each of its port registers farther than
+       300 um from that median joins it (``gather_port_gates`` in
+       ``place.tcl``; report ``3_place_port_gates.rpt``)
+     - clk_fab port skew 0.844 ns and the last clock slews (0.819 ns): the
+       placer had set the four telescope delay gates at y = 1,350 um beside
+       their enable logic, with nine of each gate's ten shadow registers at
+       the bottom edge and the tenth beside the gate; the tree builder put
+       each gate half-way down, so each subtree crossed 640 um one way and
+       830 um the other
+   * - 9fc5966
+     - ECO: clock nets over the slew threshold get a clkbuf_16 repeater
+     - the ECO's slew repair skipped clock nets
+   * - de54157
+     - ECO: pins on nets that break the antenna rule on the ECO's routes are
+       repaired from 0.5 ns at ss, against 0.65 ns elsewhere
+     - ``net4164``: 0.611 ns after the ECO, 0.799 ns at sign-off once antenna
+       repair had routed it again with three diodes
+   * - dfbfb50
+     - ECO: only sink leaves among clock nets take a repeater, and only from
+       the plain threshold
+     - the first ECO try of this run (below)
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - placement
+     - 5 gates and 9 cells moved by ``gather_port_gates``: the four
+       telescope delay gates with one shadow register each (from y = 1,334
+       to 1,351 um down to the registers' median at y = 47 to 50 um), and
+       the read gate of delay line 3 (from y = 513 to 52 um); setup +0.580 ns
+       with ideal clocks
+   * - tree stage
+     - mean register latency at ss, estimated: clk_core 4.728 ns, clk_fab
+       3.696 ns, clk_dig 3.210 ns (fourth run: 4.905, 3.369, 3.150); 17
+       port-register or gate moves, none on clk_fab (fourth run: 45, among
+       them 20 shadow registers 0.30 to 0.59 ns late); delay-chain trim 3 of
+       6 clk_core delay buffers; setup -1.088 ns and hold -1.311 ns before
+       repair, +0.066 and +0.097 ns after; +0.202 and +0.100 ns after the
+       test modes' hold repair
+   * - global route
+     - setup +0.105 ns, hold +0.100 ns; overflow 78 gcells, all at the SRAM
+       top edges
+   * - detailed route
+     - 0 violations, 2,612,961 um
+   * - ECO, first try (de54157)
+     - round 1 placed repeaters for antenna nets from 0.5 ns on clock nets
+       too, among them the clk_core register tree's first net
+       (``clknet_0_clk_core_regs``, 0.519 ns) and a delay net (0.502 ns).
+       After its whole-block route: hold -0.140 ns at ff, clk_core port
+       registers 1.514 ns off the mean in shift (2 over 1.5 ns). Stopped in
+       round 2; port registers move in round 1 only, so round 2 could not
+       have mended the shift skew
+   * - ECO, second try (dfbfb50)
+     - before: setup +0.656 ns, hold -0.039 ns at ff, clk_fab port registers
+       0 over (worst -0.111 ns), clk_core 1 over in func (-0.558 ns, given a
+       clock delay cell), 42 pins over 0.65 ns; 404 antenna nets, 72 pins on
+       them over 0.5 ns. Round 1: 18 hold cells, 1 clock delay cell, 1 port
+       register moved, 1 driver resized, 36 repeaters (hold after its
+       whole-block route +0.064 ns at ff); round 2: 9 repeaters. After
+       round 2: setup
+       +0.640 ns, hold +0.061 ns at ff, every port register within its
+       limit (clk_fab worst -0.117 ns, clk_core +0.351 ns in func and
+       +1.226 ns in shift and capture), worst slew 0.746 ns at ss on a net
+       that feeds an SRAM clock slew buffer
+   * - antenna repair and fill
+     - 5 rounds, 3,055 diodes, 0 antenna nets after; 4 tie cells moved clear
+       of diodes
+
+The tool's verdict
+------------------
+
+::
+
+    SIGNOFF PASS correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: bench_cycles_per_bin_set=5 synth_cells=35474 die_area_um2=6.2591e+06
+      core_area_um2=6.1514e+06 cell_area_um2=6.9643e+05 wire_length_um=2.5993e+06
+      power_mw=145.19 period_ns=12.5 setup_slack_ns=0.63207 hold_slack_ns=0.029793
+
+    pass port_skew/func/ss_100C_1v60/clk_fab 0.14036 ns (at most 0.6), 0 of 196 port registers over
+    pass port_skew/func/ss_100C_1v60/clk_core 0.33549 ns (at most 0.5), 0 of 17 port registers over
+    pass port_skew/shift/ss_100C_1v60/clk_core 1.2278 ns (at most 1.5), 0 of 1399 port registers over
+    pass slew/func/tt_025C_1v80 (clock pins) 147.04 ps (at most 150), 0 of 11273 pins over
+    pass slew/func/ss_100C_1v60 0 pins over; worst u_corner_turn/u_corner_turn_bank0/u_macro/addr0[7] 0.5928 ns
+    pass hold/func/ff_n40C_1v95 0.029793 ns, u_corner_turn/u_corner_turn_bank1/read_data[27]$_DFF_P_/Q
+      to u_corner_turn/mirror_word[27]$_DFF_P_/D
+    pass drop/VSS 0.039444 % (at most 3)
+    pass top/correlator compared 510037 instances, 52075 nets and 150 ports (lvs)
+
+The clone sat in a folder beside a link to the specification's lock, so the
+lock check compared the locked files (2 of 2). The IHP reference's checks
+(lock, design, size, bench, coverage) passed as well.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Fourth run
+     - This run
+   * - Verdict
+     - OPEN: clocks, electrical
+     - PASS
+   * - clk_fab port skew, func, ss
+     - 0.844 ns, 4 of 196 over
+     - 0.140 ns
+   * - clk_core port skew, func / shift, ss
+     - 0.329 / 1.086 ns
+     - 0.335 / 1.228 ns
+   * - Slew at ss
+     - 11 pins over, 0.799 ns
+     - 0 over, 0.593 ns
+   * - Clock-pin slew at tt
+     - 143.3 ps
+     - 147.0 ps
+   * - Setup, worst of all modes, ss
+     - +0.614 ns
+     - +0.632 ns
+   * - Hold, worst of all modes and corners
+     - +0.059 ns (ff)
+     - +0.030 ns (ff)
+   * - Standard-cell area
+     - 697,829 um2
+     - 696,427 um2
+   * - Wire length
+     - 2,601,810 um
+     - 2,599,303 um
+   * - Power on the workload, tt
+     - 145.3 mW
+     - 145.2 mW
+
+What is thin, and what was not run
+----------------------------------
+
+- Hold at ff has 30 ps left and the clock-pin slew at tt 3 ps; both pass,
+  but a rebuild can move them either way.
+- Synthesis is not repeatable from one clean run to the next (this run's
+  netlist and the fourth run's differ in 936 lines of 1_synth.v at the same
+  RTL and script), so a clean rebuild of a later commit places and routes
+  differently; whether it passes as well is not known from this run.
+- The ECO was changed during the run: its stages up to the detailed routes
+  ran once, at b8ce0e3, and the ECO stage three times.
+- A later ECO change (831d09d: repeater chains on long nets, clock repeaters
+  at any level) was tried on this run's detailed routes and stopped after
+  one round with hold at -0.012 ns at ff and one repeater's input at
+  0.839 ns at ss; it was reverted (bd9d4a0) and is not part of the flow.
