@@ -1,8 +1,9 @@
 Fifth full run: clean rebuild of b8ce0e3, SIGNOFF PASS
 =====================================================
 
-This run rebuilt the block from a clean checkout of commit b8ce0e3 with one
-``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8``. Synthesis, floorplan,
+This run rebuilt the block from a clean checkout of commit b8ce0e3 with
+``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=8``, restarted twice at the ECO
+stage. Synthesis, floorplan,
 placement, the clock trees, global and detailed routing ran at b8ce0e3 (the
 stages up to the detailed routes have not changed since). The ECO stage was
 stopped twice and started again on the same detailed routes with a changed
@@ -127,6 +128,65 @@ The clone sat in a folder beside a link to the specification's lock, so the
 lock check compared the locked files (2 of 2). The IHP reference's checks
 (lock, design, size, bench, coverage) passed as well.
 
+Project checks and hand-off views
+---------------------------------
+
+``make project-checks`` on the same build, from the run's log::
+
+    PASS check-floorplan-final  All floorplan targets met
+    PASS scan-check             9 passed, 0 failed
+    PASS reset-xcheck           44 passed, 0 failed
+    PASS ihp-compare            3 passed, 0 failed
+    REPORT clock-report           Worst clock-pin slew 0.234 ns at u_window/pending_delays[25]$_DFF_P_/CLK
+    REPORT cell-count             Placed standard cells 47931 (logic 43622, tie 1254, antenna diode 3055)
+      and 10 macros, against about 38,000; not counted: 52298 taps, 409798 fill, 0 decap
+
+The floorplan check read 46.08% utilization routed, the outline at its frozen
+figures and 8 scan chains of 1,409 and 1,410 flip-flops; the spectra check
+read 1,072 of 1,072 workload words equal between the final sky130 netlist
+and the IHP synthesis.
+
+``make handoff handoff-check`` on the same build (manifest commit 5c44270,
+whose flow files are those of dfbfb50): every view built, and every check
+passed::
+
+    PASS gds build/correlator/reports/handoff/correlator.gds
+    PASS abstract       PASS abstract build/correlator/handoff/correlator.lef
+    PASS spef_slow      every driver with a load annotated, of 50821 nets (2012 drivers without load)
+    PASS model_slow     248 port paths within tolerance, 5 not compared
+    PASS model_typical  248 port paths within tolerance, 4 not compared
+    PASS model_fast     248 port paths within tolerance, 4 not compared
+
+(the typical and fast SPEF lines read as the slow one). No port arc of any
+model has its worst path at an SRAM pin.
+
+Release runs
+------------
+
+``signoff run signoff/correlator.toml -D build=build/correlator --release``
+on the same build, after its recorded figures had been committed
+(5c44270)::
+
+    SIGNOFF PASS correlator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed
+    PASS  drc          3 of 3 items passed, 1972 s
+            note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8,
+              sky130_sram_1kbyte_1rw1r_8x1024_8 (the kit's)
+            note: density was not checked
+
+``signoff run signoff/correlator_ihp.toml --release`` on the same build's IHP
+synthesis::
+
+    SIGNOFF FAIL correlator_ihp (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure,
+      crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
+      slack, clocks, electrical, sdc, constrained, exceptions, record; not applicable: frozen,
+      rebuilt, levels, goals, faults
+
+Lock, design, size, bench, coverage and mutants pass; the 22 others stop at
+"the configuration has no files.odb", and record at "runs/signoff.csv has no
+row for correlator_ihp". The reference has no layout by the requirements, so
+it cannot pass a release run.
+
 Before and after
 ----------------
 
@@ -170,6 +230,8 @@ Before and after
 What is thin, and what was not run
 ----------------------------------
 
+- DRC checked no density and did not look inside the SRAM macros (the
+  tool's notes).
 - Hold at ff has 30 ps left and the clock-pin slew at tt 3 ps; both pass,
   but a rebuild can move them either way.
 - Synthesis is not repeatable from one clean run to the next (this run's

@@ -11,31 +11,25 @@ that the host reads over AHB-Lite. The block shipped on IHP SG13G2 and is
 implemented here on sky130 (sky130hd) at 80 MHz with ten SRAM macros. The same
 RTL is synthesized for IHP SG13G2 as the reference.
 
-<img src="runs/route_7eadc88.png" width="480" alt="Routed layout: delay lines along the bottom, corner-turn banks in the middle, accumulator banks along the top, keep-out at the lower right">
+<img src="runs/route_b8ce0e3.png" width="480" alt="Routed layout: delay lines along the bottom, corner-turn banks in the middle, accumulator banks along the top, keep-out at the lower right">
 
-The block is **not signed off**. The last complete sign-off run is still the
-third full run (built and checked at commit `7eadc88`,
-`runs/signoff_third.rst`): routed and streamed to GDS at full size, with 27
-checks of `signoff run` passing, DRC, LVS, antennas, setup and hold in every
-mode and corner, equivalence, crossings and static IR drop among them, and
-two failing, with their rows in `signoff/pending`: the port-register skew of
-clk_fab in func (0.756 ns against 0.6) and of clk_core in shift and capture
-(1.579 ns against 1.5), and 19 pins over the 0.75 ns slew limit at ss behind
-antenna diodes.
+The block is **signed off**: the fifth full run gave **SIGNOFF PASS at
+correlator**, with every check of `signoff run` that applies passing and no
+row in `signoff/pending` (`runs/signoff_fifth.rst`). It was a clean rebuild
+of commit `b8ce0e3` by `make signoff SIGNOFF_RECORD=1`, restarted twice at
+the ECO stage: synthesis through the detailed routes ran at `b8ce0e3`, the
+ECO stage was stopped twice and completed with the ECO of `dfbfb50`, and antenna repair, fill, the
+final views and sign-off ran at `7492c75`. The flow files of every later
+commit, this one included, are those of `dfbfb50`. The project checks and the
+IHP reference's checks passed on the same build.
 
-A fourth full run, a clean rebuild of `9c5baf4` (`runs/signoff_fourth.rst`),
-carries the fixes since: a trimmed delay chain on the ungated clk_core tree,
-timer lookups that no longer skip the gated subtrees, and an ECO stage that
-also corrects port registers in every mode and slews by repeaters. It reached
-the detailed routes with no violation, setup +0.674 ns at ss and no overflow
-away from the SRAM edges. The ECO stage's incremental detailed route then
-kept 204 to 318 shorts around the new cells, so the stage now routes the
-whole block anew from its guides after each round. With that the stage
-completed: setup +0.630 ns at ss and hold +0.059 ns at ff in every mode,
-port registers within their limits except clk_fab's (0.922 ns), and four
-pins over the slew limit (0.819 ns), all on the telescope delay gates'
-clock subtrees. The run had not reached sign-off when this README was
-written, so none of its figures stand in the table below.
+Two fixes closed the last two classes. Placement now moves each clock gate
+that clocks port registers to its registers (the four telescope delay gates
+had sat 1.3 mm above their shadow registers), which took clk_fab's port skew
+from 0.844 ns in the fourth run to 0.140 ns (limit 0.6). The ECO now repairs
+slew from 0.5 ns at ss on nets that break the antenna rule, since antenna
+repair routes them again after the ECO, and clock sink leaves take repeaters:
+no pin is over the 0.75 ns limit at ss (worst 0.593 ns).
 
 **RTL freeze** is at commit `11d2867`, the last change to `rtl/`. The outline
 is fixed in the flow's settings and in the locked limits: die 3,064.08 x
@@ -43,104 +37,102 @@ is fixed in the flow's settings and in the locked limits: die 3,064.08 x
 
 ## Targets and results
 
-The figures come from the third full run, built and checked at commit
-`7eadc88` (`runs/signoff_third.rst`, recorded in `runs/signoff.csv`), unless the
-row names another run. Figures marked *estimate* rest on the SRAM macros'
-typical-only Liberty view: every timing path through a macro, the macros'
-power (5 mW each, as the specification sets for IR analysis) and the IR drop.
+The figures come from the fifth full run (`runs/signoff_fifth.rst`,
+recorded in `runs/signoff.csv`; clean checkout of `b8ce0e3`, ECO of
+`dfbfb50`, sign-off at `7492c75`), unless the row names another run. Figures
+marked *estimate* rest on the SRAM macros' typical-only Liberty view: every
+timing path through a macro, the macros' power (5 mW each, as the
+specification sets for IR analysis) and the IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, func, shift and capture | >= 0 ns at 12.5 ns | +0.629 ns (*estimate* where a path touches a macro) | `make signoff` |
-| Hold, every mode at ss, tt and ff | >= 0 ns | +0.060 ns at ff, +0.124 ns at tt (*estimate* where a path touches a macro) | `make signoff` |
-| Slew, capacitance, fanout | 0.75 ns slew | 19 pins over at ss, worst 0.877 ns behind an antenna diode (open); met at tt and ff; capacitance and fanout met | `make signoff` |
-| Port-register skew | 0.5 ns clk_core, 0.6 ns clk_fab (1.5 ns on the 50 ns test clock) | clk_core 0.327 ns in func; clk_fab 0.756 ns at ss in func (open); clk_core 1.579 ns at ss in shift and capture (open) | `make signoff` |
-| Clock-pin slew, typical | 150 ps | 140.9 ps, 0 of 11,273 pins over | `make signoff` |
-| Clock insertion delay | (report) | clk_core mean 4.80 ns at ss, 2.70 ns at tt; 8.16 ns at ss in the rebuild of `51dcd55` | `make signoff` |
-| DRC, LVS, antennas, routing | clean | all pass; met1 to met4 for signals, 0 router violations | `make signoff` |
+| Setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, func, shift and capture | >= 0 ns at 12.5 ns | +0.632 ns (*estimate* where a path touches a macro) | `make signoff` |
+| Hold, every mode at ss, tt and ff | >= 0 ns | +0.030 ns at ff, +0.056 ns at tt, +0.181 ns at ss (*estimate* where a path touches a macro) | `make signoff` |
+| Slew, capacitance, fanout | 0.75 ns slew | 0 pins over; worst 0.593 ns at ss (an SRAM address pin); capacitance and fanout met | `make signoff` |
+| Port-register skew | 0.5 ns clk_core, 0.6 ns clk_fab (1.5 ns on the 50 ns test clock) | clk_core 0.335 ns and clk_fab 0.140 ns at ss in func; clk_core 1.228 ns at ss in shift and capture | `make signoff` |
+| Clock-pin slew, typical | 150 ps | 147.0 ps, 0 of 11,273 pins over | `make signoff` |
+| Clock insertion delay | (report) | mean register arrival at ss: clk_core 4.58 ns, clk_fab 3.61 ns, clk_dig 3.19 ns (2.57, 1.98 and 1.76 ns at tt); 8.16 ns on clk_core at ss in the rebuild of `51dcd55` | `make signoff` |
+| DRC, LVS, antennas, routing | clean | all pass; met1 to met4 for signals, 0 router violations, 510,037 instances compared in LVS | `make signoff` |
 | Static IR drop | 3% per rail | 0.037% on VDD, 0.039% on VSS (*estimate*) | `make signoff` |
-| Power | (report) | 145.3 mW on the workload at tt, of it 80.6 mW in the macros (*estimate*) | `make signoff` |
-| Equivalence and RTL check | pass | pass (rtl: 32 of 34,023 points on random cycles) | `make signoff` |
-| Clock-domain crossings, structure | pass | pass | `make signoff` |
+| Power | (report) | 145.2 mW on the workload at tt, of it 80.6 mW in the macros (*estimate*) | `make signoff` |
+| Equivalence and RTL check | pass | pass (rtl: 32 of 11,178 registers checked on random cycles only, 0 differences in 64 runs of 20,000 cycles) | `make signoff` |
+| Clock-domain crossings, structure | pass | pass (750 crossings) | `make signoff` |
 | Sustained throughput | 5.0 core cycles per bin set | 5.00 | bench `+test=workload` |
 | Bench against the reference model | every run passes | 12 of 12 runs pass | `make signoff` |
 | Coverage, lines and branches | 90% | 99.74% and 99.26%, no exclusion | `make signoff` |
 | Mutants | 85%, and 70% in control | 27 of 30 (90%), control 18 of 20 (90%) | `make signoff` |
 | IHP reference: same RTL on SG13G2 | synthesizes, bench passes | lock, design, size, bench and coverage pass (76,868 cells) | `signoff run signoff/correlator_ihp.toml` in `make signoff` |
-| IHP and sky130 netlists give equal spectra | bit-identical | 1,072 of 1,072 workload words equal (final sky130 netlist) | `make project-checks` |
-| Placed standard cells | about 38,000 | 49,059 (44,413 logic, 1,254 ties, 3,392 antenna diodes), taps and fill not counted; 35,474 synthesized | `make project-checks` |
-| Outline | 1.5:1, 46% utilization | 3,064.08 x 2,042.72 um, 46.19% routed | `make project-checks` |
+| IHP and sky130 netlists give equal spectra | bit-identical | 1,072 of 1,072 workload words equal (final sky130 netlist against the IHP synthesis) | `make project-checks` |
+| Placed standard cells | about 38,000 | 47,931 (43,622 logic, 1,254 ties, 3,055 antenna diodes), taps and fill not counted; 35,474 synthesized | `make project-checks` |
+| Outline | 1.5:1, 46% utilization | 3,064.08 x 2,042.72 um, 46.08% routed | `make project-checks` |
 | Keep-out | lower-right square, a quarter of the height | 510.68 um, no cells, rows, grid shapes or signal shapes below met4 | `make project-checks` |
 | Pin sides, macro orientation and spacing, signal layers | as specified | all met | `make project-checks` |
 | Scan | eight chains, balanced within one flip-flop | 8 chains of 1,409 and 1,410, every chain returns its pattern on the final netlist | `make project-checks` |
 | Four-state reset | no control output unknown after each reset | 44 of 44 | `make project-checks` |
-| Hand-off views | built and checked | GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, RTL lists, IHP netlist; every view check passes | `make handoff handoff-check` |
+| Hand-off views | built and checked | GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, RTL lists, IHP netlist; every view check passes (abstract 150 pins; 248 port arcs of each model within tolerance) | `make handoff handoff-check` |
 
 ## Release 1.0
 
-Release 1.0 is **not declared**: `signoff run --release` admits nothing
-open, and two checks are open. The IHP reference cannot pass a release run
-either: such a run admits no `--only`, and it fails the 23 checks that need
-a layout or a final netlist, which the requirements do not give the
-reference (run on the third run's IHP synthesis; six checks pass). What a release will hold is in place and was
-built from the third full run:
+Release 1.0 is the fifth full run's block: SIGNOFF PASS at `correlator`, the
+project checks passing, and the hand-off views built and checked from its
+final database. `signoff run signoff/correlator.toml --release` on that
+build, which admits nothing open and compares the figures with the row in
+`runs/signoff.csv`, gave **SIGNOFF PASS at correlator** (30 checks passed,
+the record check among them; frozen, rebuilt, levels and faults do not
+apply). The release commit is the one that carries this README; its flow is
+the one that built the fifth run.
+
+The IHP reference cannot pass a release run: such a run admits no `--only`,
+and it fails the checks that need a layout or a final netlist, which the
+requirements do not give the reference (on the fifth run's IHP synthesis it
+passed six checks, lock, design, size, bench, coverage and mutants, and
+failed 23, among them the record row that only a recorded run writes). In every `make signoff` the reference's own
+checks (lock, design, size, bench and coverage) run and pass, and the
+project's spectra check compares its netlist with the final sky130 netlist.
+
+Release 1.0 holds:
 
 - the sky130 GDS and the LEF abstract, with the keep-out left open on met1 to
   met3 for the chip's process monitor and met5 obstructed only on the grid's
   straps;
-- Liberty timing models at ss, tt and ff, the routed netlist with and without
-  supplies, SPEF at each corner and the SDC of each mode (func, shift,
-  capture);
+- Liberty timing models at ss, tt and ff, each written in a session with that
+  corner alone, the routed netlist with and without supplies, SPEF at each
+  corner and the SDC of each mode (func, shift, capture);
 - the per-kit wrapper layer (`rtl/kit/sky130`, `rtl/kit/ihp`) with the
   shared RTL's file list for each kit, and the IHP reference netlist;
 - a manifest of the views with the commit and build they came from.
 
-`make handoff` builds them into `build/correlator/handoff/` from the final
-database, and `make handoff-check` checks each one: the GDS holds every cell's
-layout, the abstract reads back with the database's 150 pins, sides and
-layers, the SPEF annotates every loaded net, and the models' port arcs stay
-within 50 ps or 5% of flat extracted timing. `make test-handoff` shows each
-check failing on a bad view. On the third full run all views built and every
-check passed. The integration notes are in `doc/integration.rst`.
-
-Passed in the third full run: every check of `signoff run` except clocks
-and electrical, and every project check listed above.
+`make signoff` builds and signs off the block from a clean checkout (about
+three hours on 8 threads), `make handoff` then builds the views into
+`build/correlator/handoff/` from the final database, and `make handoff-check`
+checks each one: the GDS holds every cell's layout, the abstract reads back
+with the database's 150 pins, sides and layers, the SPEF annotates every
+loaded net, and the models' port arcs stay within 50 ps or 5% of flat
+extracted timing. `make test-handoff` shows each check failing on a bad
+view. The integration notes are in `doc/integration.rst`.
 
 ## Open
 
-- Port-register skew (third full run: clk_fab 0.756 ns in func, clk_core
-  1.579 ns in shift and capture). The register file's shadow delay registers
-  sit at the bottom edge beside the delay lines and their four telescope
-  delay gates at mid-die, about 640 um away, so each gated subtree runs on
-  leaf nets that read up to 0.79 ns of slew at ss when extracted; on the
-  fourth run's detailed routes the registers read +0.925 ns at ss. The
-  ECO now moves port registers in every mode (on the third run's routes it
-  took clk_fab to 0.581 ns and shift to 1.345 ns), but on the fourth run's
-  routes it found no earlier leaf below those gates or for their clock
-  inputs within 300 um. Three attempts have missed it (port taps at the tree
-  stage, slew buffers resized rather than stacked, the ECO's moves); the next
-  is to place each telescope delay gate beside its shadow registers, or to
-  buffer those long gated leaf nets at the tree stage.
-- Slew at ss (third full run: 19 pins up to 0.877 ns behind antenna diodes).
-  The ECO repairs from 0.65 ns at ss with same-width drivers and repeaters,
-  but the diodes still come after it: antenna repair before the ECO stopped
-  in the router on the fourth run's routes (DRT-1231 at RESET_B pins, then
-  DRT-0206), and no full run has checked the new order.
-- The ECO's routing. Routing only the changed nets kept 318 and then 204
-  shorts through 40 iterations on the fourth run; the stage now routes the
-  whole block anew from its guides after each round, which took the fourth
-  run's two rounds to 0 violations (setup +0.630 ns at ss, hold +0.059 ns
-  at ff after the second), but no full run has reached sign-off with it.
-- Slew on clock nets. On the fourth run's routes after the ECO, 7 pins
-  read over 0.65 ns at ss and 4 over the 0.75 ns limit, up to 0.819 ns, all
-  on the telescope delay gates' long clock subtrees (see the port skew
-  above); the ECO's slew repair handles signal nets only. `antenna_fill.tcl` still routes again in the same session after
-  DRT-1231, which started from the failed route's partial state when tried
-  in the ECO stage.
+- Thin margins in the fifth run: hold at ff has 30 ps left and the
+  clock-pin slew at tt 3 ps (147.0 of 150 ps). Both pass; a rebuild can move
+  them either way.
 - Two clean syntheses of one commit give netlists about 1,000 lines apart
-  (ABC's pin order), so rebuilds place and route differently.
+  (936 between the fourth and fifth runs, ABC's pin order), so rebuilds
+  place and route differently. A clean rebuild of the release's flow
+  (`bd9d4a0`) was started after the fifth run; it had not finished when this
+  README was written, so only the fifth run stands for the flow.
+- The fifth run's ECO stage ran three times on the same detailed routes
+  (`runs/signoff_fifth.rst`): the first try placed clock repeaters from the
+  antenna threshold and was stopped. A later change (repeater chains on
+  long nets, clock repeaters at any level) was tried on those routes, left
+  hold at -0.012 ns after one round, and was reverted.
+- `antenna_fill.tcl` still routes again in the same session after
+  DRT-1231, which started from the failed route's partial state when tried
+  in the ECO stage; no full run has met DRT-1231 there.
 - Every figure through the SRAM macros is an estimate, since their Liberty is
   typical only, and so are the macros' power and the IR drop.
+- The DRC check notes that it checked no density and did not look inside the
+  SRAM macros (the kit's layouts).
 - Global routing leaves overflow only in the gcell rows of the SRAM top edges
   (78 gcells). The flow allows it there and nowhere else, and detailed
   routing ends with no violations.
