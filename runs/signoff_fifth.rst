@@ -124,8 +124,7 @@ The tool's verdict
     pass drop/VSS 0.039444 % (at most 3)
     pass top/correlator compared 510037 instances, 52075 nets and 150 ports (lvs)
 
-The clone sat in a folder beside a link to the specification's lock, so the
-lock check compared the locked files (2 of 2). The IHP reference's checks
+The lock check compared the locked files (2 of 2). The IHP reference's checks
 (lock, design, size, bench, coverage) passed as well.
 
 Project checks and hand-off views

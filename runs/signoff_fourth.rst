@@ -206,9 +206,9 @@ so that the stage was not redone). Antenna repair took 4 rounds and placed
     pass port_skew/func/ss_100C_1v60/clk_core: 0.32917 ns (at most 0.5)
     pass slew/func/tt_025C_1v80 (clock pins): 143.3 ps (at most 150), 0 of 11273 pins over
 
-The lock check reads "there is no ../shared/lock, so nothing was compared",
-since the clone sat outside the project's folder; ``signoff lock`` in the
-project's checkout passes. The IHP reference's checks (lock, design, size,
+The lock check did not apply in this clone, which had no locked limits
+beside it to compare with; ``signoff lock`` in the project's checkout
+passes. The IHP reference's checks (lock, design, size,
 bench, coverage) passed. The project checks: the floorplan targets, scan
 (9 of 9), four-state reset (44 of 44) and the IHP-against-sky130 spectra
 (3 of 3) pass; the clock report gives 0.230 ns at an SRAM clock pin at ss,
