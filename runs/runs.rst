@@ -198,3 +198,12 @@ column.
      - DRC, LVS and antennas pass
      - 696,427
      - signoff_fifth.rst
+   * - clean rebuild of bd9d4a0 (the release's flow)
+     - sign-off: FAIL, electrical (8 pins up to 0.959 ns at ss) and antenna (1 net at an SRAM pin)
+     - +0.398 (extracted, ss, after the ECO)
+     - 0
+     - +0.067 (ff, after the ECO)
+     - 93 gcells, all at SRAM edges
+     - antenna: 1 net over the ratio
+     - not recorded
+     - signoff_fifth.rst

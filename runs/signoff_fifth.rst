@@ -226,6 +226,72 @@ Before and after
      - 145.3 mW
      - 145.2 mW
 
+Clean rebuild of the release flow (bd9d4a0)
+-------------------------------------------
+
+A second clean checkout, of bd9d4a0 (flow files those of dfbfb50, as in the
+release commit), was built by ``make signoff SIGNOFF_RECORD=1
+FLOW_THREADS=8`` after the fifth run's sign-off. Its synthesis differs from
+the fifth run's in 706 lines of 1_synth.v. Its stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - placement
+     - the same 5 gates and 9 cells moved by ``gather_port_gates``
+   * - tree stage
+     - mean register latency at ss: clk_core 4.670 ns, clk_fab 3.713 ns,
+       clk_dig 3.210 ns; setup +0.097 ns and hold +0.085 ns after repair,
+       +0.232 and +0.100 ns after the test modes
+   * - global and detailed route
+     - setup +0.047 ns, hold +0.088 ns, overflow 93 gcells at the SRAM
+       edges only; 0 router violations, 2,621,623 um
+   * - ECO
+     - before: setup +0.415 ns, hold -0.021 ns at tt; every port register
+       within its limit (clk_fab worst -0.100 ns); 126 pins over the
+       thresholds. After two rounds: setup +0.398 ns, hold +0.067 ns at ff,
+       port registers within their limits (clk_fab -0.102 ns, clk_core
+       +0.459 ns in func and +1.072 ns in shift and capture), but **4 pins
+       at 0.929 ns of slew at ss**, the D pins of four shadow registers
+
+The cause, read on its ECO database: the register file's write-data bit
+reaches the four shadow registers at the bottom edge (y about 50 um) and a
+gate of the register file at y = 1,372 um on one net. The ECO placed its
+repeater half-way between the driver (y = 855 um) and the centre of all five
+loads, at y = 586 um, where it drives 530 um down to the registers and
+790 um up to the gate (0.833 ns at its output). In the fifth run the same
+bit's net held the four registers only. The ECO's repeater takes every load
+of the net; a net whose loads lie at both ends needs a repeater for each
+group instead, or a buffer tree built at placement.
+
+An ECO that gives the repeater only the pins over the threshold around the
+one farthest from the driver (within 300 um), and puts one repeater for each
+450 um in a chain, was tried on this rebuild's detailed routes from a
+scratch copy of the flow: round 1 put two repeaters on that net for the four
+registers alone, and after its whole-block route read setup +0.367 ns,
+hold +0.057 ns at ff, every port register within its limit, and the worst
+pin at 0.747 ns at ss (an accumulator repeater's input), with no shadow
+register among the 29 pins over the thresholds. The try was not carried on
+to antenna repair and sign-off, and the change is not in the flow.
+
+The rebuild went on through antenna repair (5 rounds), fill and the final
+views into ``signoff run``. At the time of this record its sign-off had
+reported these failures, among 14 checks passed so far::
+
+    FAIL  electrical   25 of 28 items passed
+          fail slew/func/ss_100C_1v60: 8 pins over; worst u_register_file/shadow_delays[21]$_DFF_PN0_/D
+            0.9589 ns (at most 0.75)
+    FAIL  antenna      0 of 1 items passed
+          fail nets: 1 nets break an antenna rule: u_corner_turn/u_corner_turn_bank0/net3414 on met3 at
+            u_corner_turn/u_corner_turn_bank0/u_macro/addr0[4] (ratio 13238.53, at most 12189.32)
+
+The antenna miss is a net into an SRAM address pin that the flow's five
+rounds of antenna repair left (its own check after the rounds still found 1
+net, and the stage went on without failing); its cause was not read. The rebuild's
+sign-off verdict is therefore FAIL; the rest of its run had not finished.
+
 What is thin, and what was not run
 ----------------------------------
 

@@ -21,7 +21,10 @@ the ECO stage: synthesis through the detailed routes ran at `b8ce0e3`, the
 ECO stage was stopped twice and completed with the ECO of `dfbfb50`, and antenna repair, fill, the
 final views and sign-off ran at `7492c75`. The flow files of every later
 commit, this one included, are those of `dfbfb50`. The project checks and the
-IHP reference's checks passed on the same build.
+IHP reference's checks passed on the same build. A second clean rebuild of
+the same flow, whose synthesis came out differently, failed sign-off on 8 pins
+over the slew limit and one antenna net, so the flow does not yet reproduce
+the sign-off on every rebuild (see Open).
 
 Two fixes closed the last two classes. Placement now moves each clock gate
 that clocks port registers to its registers (the four telescope delay gates
@@ -116,11 +119,22 @@ view. The integration notes are in `doc/integration.rst`.
 - Thin margins in the fifth run: hold at ff has 30 ps left and the
   clock-pin slew at tt 3 ps (147.0 of 150 ps). Both pass; a rebuild can move
   them either way.
-- Two clean syntheses of one commit give netlists about 1,000 lines apart
-  (936 between the fourth and fifth runs, ABC's pin order), so rebuilds
-  place and route differently. A clean rebuild of the release's flow
-  (`bd9d4a0`) was started after the fifth run; it had not finished when this
-  README was written, so only the fifth run stands for the flow.
+- **The flow does not yet sign off every clean rebuild.** Two clean
+  syntheses of one commit give netlists 700 to 1,000 lines apart (ABC's pin
+  order), so rebuilds place and route differently. A clean rebuild of the
+  release's flow (`bd9d4a0`, `runs/signoff_fifth.rst`) met every port-skew
+  limit, setup and hold after its ECO, but left 4 pins at 0.929 ns of slew
+  at ss: one register-file write-data net runs from mid-die both to four
+  shadow registers at the bottom edge and to a gate 800 um above, and the
+  ECO put its one repeater at the centre of all five loads. Its
+  sign-off then read 8 pins over the slew limit (0.959 ns) and one net
+  into an SRAM address pin over the antenna ratio (13,239 against
+  12,189), so it failed. `antenna_fill.tcl` had ended its five rounds with
+  that net still in its own check, and goes on without failing.
+  An ECO whose repeaters serve only the far group of loads, in a chain of
+  one for each 450 um, took that net to the four registers alone and left
+  the worst pin at 0.747 ns after one round on the same routes; it was not
+  carried on to sign-off and is not in the flow.
 - The fifth run's ECO stage ran three times on the same detailed routes
   (`runs/signoff_fifth.rst`): the first try placed clock repeaters from the
   antenna threshold and was stopped. A later change (repeater chains on
