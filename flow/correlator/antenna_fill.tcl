@@ -7,6 +7,8 @@ read_db $build_dir/5_3_eco.odb
 read_libraries
 set_dont_use $dont_use
 set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
+# The buffer that goes beside a macro input whose route the diodes do not bring under the rule
+set antenna_buffer sky130_fd_sc_hd__buf_4
 set route_args [list -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 
 # Antennas are repaired on the detailed routes rather than on the global routes: a repair there
@@ -31,6 +33,91 @@ for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round
 }
 set diodes_after [count_diodes]
 puts "Antenna repair after the ECO: $round rounds, diodes $diodes_before -> $diodes_after"
+
+# Diodes raise a layer's allowed ratio only up to the rule's last step. In the clean rebuild of
+# bd9d4a0 a met3 route into an SRAM address pin stood at a ratio of 13,239 against 12,189 with its
+# diodes after five rounds, and the stage went on. A net still over the rule gets a buffer beside
+# each macro input on it, which leaves that pin a short route of its own, and its diode rounds run
+# again. A net over the rule after that stops the flow.
+proc antenna_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[ant::check_net_violation $net]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+# The rounds end on a route, so the check runs once more here
+set violations [check_antennas]
+set nets [antenna_nets]
+if {$violations && ![llength $nets]} {
+  fail "check_antennas found $violations nets over the rule, the check by net none"
+}
+set antenna_buffers 0
+if {[llength $nets]} {
+  puts "Nets over the antenna rule after the diode rounds: [join [lmap net $nets {$net getName}] {, }]"
+  set block [ord::get_db_block]
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  # insert_buffer legalizes through the detailed placer, which crashes unless it has run once
+  detailed_placement
+  global_route -start_incremental -allow_congestion
+  set changed_nets {}
+  foreach net $nets {
+    set macro_pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+      }
+    }
+    if {![llength $macro_pins]} {
+      fail "[$net getName] is over the antenna rule after $round rounds and has no macro input"
+    }
+    lappend changed_nets $net
+    foreach iterm $macro_pins {
+      lassign [$iterm getAvgXY] found x y
+      set pin [sta_pin [$iterm getName]]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $antenna_buffer -net [get_nets [$net getName]] \
+                                         -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+                                         -buffer_name antenna_buffer_ -net_name antenna_net_]]
+      lappend changed_nets [[$buffer findITerm X] getNet]
+      incr antenna_buffers
+      puts "Buffer [$buffer getName] ($antenna_buffer) beside [$iterm getName] on [$net getName]"
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose
+  detailed_route_again {*}$route_args
+  for {set extra 0} {$extra < $antenna_iterations && [check_antennas]} {incr extra} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    global_connect
+    detailed_route_again {*}$route_args
+  }
+  set nets [antenna_nets]
+  if {[llength $nets]} {
+    fail "[llength $nets] nets over the antenna rule after $antenna_buffers buffers: [join [lmap net $nets {$net getName}] {, }]"
+  }
+  puts "Antenna buffers: $antenna_buffers, then $extra more diode rounds; diodes [count_diodes]"
+}
 
 # A diode can take the free site that a tie cell keeps on each side. Such ties move clear, with
 # everything else held, and their nets are routed again.

@@ -17,6 +17,10 @@ set eco_port_reset_modes {shift capture}
 # driver is already its family's strongest or the wire still leaves the far pins over.
 set eco_slew_margin 0.05
 set eco_repeater sky130_fd_sc_hd__buf_8
+# Loads within this many um of the farthest pin over the threshold share its repeaters, which stand
+# one for each eco_chain_step um between the driver and the group's centre
+set eco_group_radius 300
+set eco_chain_step 450
 # A late port register with no earlier sink leaf may hang on an upper tree net whose driver's slew
 # at ss is at most this, which keeps its clock pin under sign-off's 150 ps at tt
 set eco_upper_net_slew 0.2
@@ -546,8 +550,35 @@ set block [ord::get_db_block]
 set cell_report [open $report_dir/${stage}_cells.rpt w]
 puts $cell_report [format "%-6s %-32s %-80s %s" round cell endpoint "func slack at slow, typical and fast, before -> after"]
 
-# Port registers move in the first round only, so later rounds serve hold and slew
-for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] || [dict size $slews])} {incr round} {
+# Port registers move in the first round only, so later rounds serve hold and slew. One more round
+# than eco_rounds runs only where a pin is still over the slew limit itself or hold still misses,
+# which sign-off would fail.
+proc eco_round_wanted {round misses slews worst} {
+  global eco_rounds slew_limit
+  if {$round == 1} {
+    return 1
+  }
+  if {$round <= $eco_rounds} {
+    return [expr {[dict size $misses] || [dict size $slews]}]
+  }
+  if {$round > $eco_rounds + 1} {
+    return 0
+  }
+  dict for {pin slew} $slews {
+    if {$slew > $slew_limit} {
+      return 1
+    }
+  }
+  dict for {mode mode_slacks} $worst {
+    dict for {corner slacks} $mode_slacks {
+      if {[lindex $slacks 0] < 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round} {
   # Every unchanged cell held in place
   set held {}
   foreach inst [$block getInsts] {
@@ -737,10 +768,9 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
                          $name $before $after $setup]
   }
   # Pins over the slew limit at ss. Their drivers take their family's strongest size of the same
-  # width; a net whose pins stay over then gets a repeater halfway between its driver and its loads'
-  # centre. The
-  # resizer skips some drivers that the timer has not levelized, and in the third full run a 1.15 mm
-  # net from a buf_16 read 0.877 ns at its far end, which no size cures.
+  # width; a net whose pins stay over then gets repeaters (below). The resizer skips some drivers
+  # that the timer has not levelized, and in the third full run a 1.15 mm net from a buf_16 read
+  # 0.877 ns at its far end, which no size cures.
   set slew_nets {}
   set antenna_slew_nets {}
   dict for {name slew} $slews {
@@ -790,49 +820,119 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || [dict size $misses] 
     puts $cell_report [format "%-6d %-32s %-80s driver of a net over the slew limit at ss" $round $master [$inst getName]]
   }
   sta::worst_slack_cmd max
+  # A signal net's loads are taken in groups: the farthest pin over the threshold from the driver,
+  # with every load within eco_group_radius of it, gets a chain of repeaters from the driver to the
+  # group's centre, one for each eco_chain_step of distance, the last at the centre; the next
+  # farthest pin left over the threshold starts the next group. In the clean rebuild of bd9d4a0 one
+  # repeater halfway to the centre of all loads of a write-data net, whose loads lay 530 um below
+  # and 790 um above it, left four shadow registers at 0.929 ns. A clock net keeps one repeater for
+  # all its loads, halfway between its driver and their centre.
   set repeaters {}
   foreach net [dict keys $slew_nets] {
     set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
     set loads {}
     set worst 0.0
-    set sum_x 0
-    set sum_y 0
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver} continue
       set pin [sta_pin [$iterm getName]]
       if {$pin eq "NULL"} continue
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
       lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend loads $pin
+      lappend loads [list $pin $x $y $slew]
     }
     set margin [expr {[dict exists $antenna_slew_nets $net] ? $eco_antenna_slew_margin : $eco_slew_margin}]
-    if {$worst > $slew_limit - $margin && [llength $loads]} {
-      lassign [$driver getAvgXY] found x y
-      set x [expr {($x + $sum_x / [llength $loads]) / 2}]
-      set y [expr {($y + $sum_y / [llength $loads]) / 2}]
-      lappend repeaters [list $net $loads $x $y $worst]
+    set threshold [expr {$slew_limit - $margin}]
+    if {$worst <= $threshold || ![llength $loads]} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $loads {
+        lassign $load pin x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins $pin
+      }
+      set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+      set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+      lappend repeaters [list $net $pins [list [list $x $y]] $worst]
+      continue
+    }
+    set radius [dbu $eco_group_radius]
+    set step [dbu $eco_chain_step]
+    while 1 {
+      set far ""
+      set far_distance -1
+      foreach load $loads {
+        lassign $load pin x y slew
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$slew > $threshold && $distance > $far_distance} {
+          set far $load
+          set far_distance $distance
+        }
+      }
+      if {$far eq ""} break
+      lassign $far -> far_x far_y
+      set group {}
+      set rest {}
+      set group_worst 0.0
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign $load pin x y slew
+        if {abs($x - $far_x) + abs($y - $far_y) <= $radius} {
+          lappend group $pin
+          set group_worst [expr {max($group_worst, $slew)}]
+          incr sum_x $x
+          incr sum_y $y
+        } else {
+          lappend rest $load
+        }
+      }
+      set loads $rest
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      set count [expr {max(1, int(ceil(double($distance) / $step)))}]
+      # Places from the group back towards the driver
+      set places {}
+      for {set k $count} {$k >= 1} {incr k -1} {
+        lappend places [list [expr {$driver_x + ($centre_x - $driver_x) * $k / $count}] \
+                             [expr {$driver_y + ($centre_y - $driver_y) * $k / $count}]]
+      }
+      lappend repeaters [list $net $group $places $group_worst]
     }
   }
   # A clock net gets a clock buffer as its repeater, and its new net stays a clock net. In the
   # fourth full run the last pins over the limit after the ECO (0.819 ns) were on clock nets,
   # which the slew repair then left alone.
   foreach entry $repeaters {
-    lassign $entry net loads x y worst
+    lassign $entry net loads places worst
     set name [$net getName]
     set clock_net [expr {[$net getSigType] eq "CLOCK"}]
     set repeater [expr {$clock_net ? $clock_root_buffer : $eco_repeater}]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater -net [get_nets $name] -load_pins $loads \
-                                       -location [list [microns $x] [microns $y]] \
-                                       -buffer_name eco_slew_ -net_name eco_slew_net_]]
-    set repeated_net [[$buffer findITerm X] getNet]
-    if {$clock_net} {
-      $repeated_net setSigType CLOCK
+    set count [llength $loads]
+    lappend changed_nets $net
+    foreach place $places {
+      lassign $place x y
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater -net [get_nets $name] -load_pins $loads \
+                                         -location [list [microns $x] [microns $y]] \
+                                         -buffer_name eco_slew_ -net_name eco_slew_net_]]
+      set repeated_net [[$buffer findITerm X] getNet]
+      if {$clock_net} {
+        $repeated_net setSigType CLOCK
+      }
+      lappend changed_nets $repeated_net
+      set input [sta_pin [[$buffer findITerm A] getName]]
+      if {$input eq "NULL"} {
+        fail "repeater [$buffer getName] on $name has no input pin in the timer"
+      }
+      set loads [list $input]
+      puts $cell_report [format "%-6d %-32s %-80s repeater at (%.0f, %.0f) for %d pins at up to %.3f ns" $round \
+                           $repeater $name [microns $x] [microns $y] $count $worst]
     }
-    lappend changed_nets $net $repeated_net
-    puts $cell_report [format "%-6d %-32s %-80s repeater at (%.0f, %.0f) for %d pins at up to %.3f ns" $round \
-                         $repeater $name [microns $x] [microns $y] [llength $loads] $worst]
   }
   flush $cell_report
 
@@ -894,6 +994,12 @@ dict for {mode mode_slacks} $worst {
     if {$corner eq "slow" && $setup < 0} {
       fail "setup misses by $setup ns in mode $mode at $corner"
     }
+  }
+}
+# A pin over the slew limit itself after the rounds stops the flow too
+dict for {pin slew} $slews {
+  if {$slew > $slew_limit} {
+    fail "slew of $slew ns at ss on $pin after [expr {$round - 1}] rounds, over the limit of $slew_limit ns"
   }
 }
 file delete $build_dir/${stage}_round.odb
