@@ -698,15 +698,30 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
       set root [clock_root_net $net]
       set clock [pin_clock [sta_pin [$iterm getName]]]
       set latency [expr {$clock eq "" ? "" : [net_latency $net $clock]}]
+      # Sink leaves and upper tree nets below the same root, earlier than the gate's own net. In
+      # the clean rebuild of 01c9eaa the window's active gate found only its own leaf among the
+      # sink leaves, and its port register stayed 0.740 ns after the mean against 0.5.
       set best ""
+      set pool {}
       if {$latency ne ""} {
         if {![dict exists $candidates $clock]} {
           sta::worst_slack_cmd max
           dict set candidates $clock [leaf_nets $clock]
         }
-        if {[dict exists $candidates $clock $root]} {
+        if {![dict exists $upper $clock]} {
+          dict set upper $clock [tree_nets $clock]
+        }
+        foreach source [list $candidates $upper] {
+          if {![dict exists $source $clock $root]} continue
+          foreach {candidate candidate_latency} [dict get $source $clock $root] {
+            if {$candidate ne $net && $candidate_latency < $latency} {
+              lappend pool $candidate $candidate_latency
+            }
+          }
+        }
+        if {[llength $pool]} {
           lassign [$iterm getAvgXY] found x y
-          set best [nearest_net [dict get $candidates $clock $root] $x $y [expr {$latency - $shift}]]
+          set best [nearest_net $pool $x $y [expr {$latency - $shift}]]
         }
       }
       if {$best eq "" || $best eq $net} {
@@ -714,7 +729,7 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
                              [$gate getName] $shift]
         continue
       }
-      set best_latency [dict get [dict create {*}[dict get $candidates $clock $root]] $best]
+      set best_latency [dict get [dict create {*}$pool] $best]
       $iterm disconnect
       $iterm connect $best
       lappend changed_nets $net $best
@@ -822,7 +837,7 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
   sta::worst_slack_cmd max
   # A signal net's loads are taken in groups: the farthest pin over the threshold from the driver,
   # with every load within eco_group_radius of it, gets a chain of repeaters from the driver to the
-  # group's centre, one for each eco_chain_step of distance, the last at the centre; the next
+  # group's centre, one for each eco_chain_step of distance, spaced evenly between them; the next
   # farthest pin left over the threshold starts the next group. In the clean rebuild of bd9d4a0 one
   # repeater halfway to the centre of all loads of a write-data net, whose loads lay 530 um below
   # and 790 um above it, left four shadow registers at 0.929 ns. A clock net keeps one repeater for
@@ -896,11 +911,14 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
       set centre_y [expr {$sum_y / [llength $group]}]
       set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
       set count [expr {max(1, int(ceil(double($distance) / $step)))}]
-      # Places from the group back towards the driver
+      # Places from the group back towards the driver, evenly between the driver and the centre, so
+      # that the driver, each repeater and the last one's group share the distance: in the clean
+      # rebuild of 01c9eaa a repeater at the centre of a near group left its small driver the whole
+      # wire and the repeater's input (0.951 ns)
       set places {}
       for {set k $count} {$k >= 1} {incr k -1} {
-        lappend places [list [expr {$driver_x + ($centre_x - $driver_x) * $k / $count}] \
-                             [expr {$driver_y + ($centre_y - $driver_y) * $k / $count}]]
+        lappend places [list [expr {$driver_x + ($centre_x - $driver_x) * $k / ($count + 1)}] \
+                             [expr {$driver_y + ($centre_y - $driver_y) * $k / ($count + 1)}]]
       }
       lappend repeaters [list $net $group $places $group_worst]
     }
