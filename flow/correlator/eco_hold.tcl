@@ -24,6 +24,9 @@ set eco_chain_step 450
 # A late port register with no earlier sink leaf may hang on an upper tree net whose driver's slew
 # at ss is at most this, which keeps its clock pin under sign-off's 150 ps at tt
 set eco_upper_net_slew 0.2
+# A late clock gate with no earlier net that its clock pin may hang on takes a clock buffer fed
+# from an earlier tree net; the buffer's delay at ss, for the choice of that net
+set eco_tap_buffer_delay 0.3
 # Detailed routing of the whole block anew after each round, from the guides (see the round)
 set eco_route_all 1
 # Sessions of antenna repair, each routing anew the net of the last one's pin without access
@@ -441,8 +444,11 @@ proc leaf_nets {clock} {
 # with no earlier sink leaf can hang on an upper net of its own subtree. Sign-off holds clock pins to
 # 150 ps of slew at tt, and the sink leaves are repaired to that, so an upper net serves only where
 # its driver's slew at ss is at most eco_upper_net_slew.
-proc tree_nets {clock} {
+proc tree_nets {clock {slew_limit ""}} {
   global eco_upper_net_slew
+  if {$slew_limit eq ""} {
+    set slew_limit $eco_upper_net_slew
+  }
   set candidates {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -451,7 +457,7 @@ proc tree_nets {clock} {
     set root [clock_root_net $net]
     if {$net ne $root && ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
     set pin [sta_pin [$driver getName]]
-    if {$pin eq "NULL" || [get_property $pin slew_max] > $eco_upper_net_slew} continue
+    if {$pin eq "NULL" || [get_property $pin slew_max] > $slew_limit} continue
     set latency [net_latency $net $clock]
     if {$latency ne ""} {
       dict lappend candidates $root $net $latency
@@ -633,6 +639,7 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
     }
     set candidates {}
     set upper {}
+    set taps {}
     set late_gates {}
     foreach entry $late {
       lassign $entry name pin clock shift
@@ -711,6 +718,9 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
         if {![dict exists $upper $clock]} {
           dict set upper $clock [tree_nets $clock]
         }
+        if {![dict exists $taps $clock]} {
+          dict set taps $clock [tree_nets $clock $clock_net_slew_limit]
+        }
         foreach source [list $candidates $upper] {
           if {![dict exists $source $clock $root]} continue
           foreach {candidate candidate_latency} [dict get $source $clock $root] {
@@ -722,6 +732,42 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
         if {[llength $pool]} {
           lassign [$iterm getAvgXY] found x y
           set best [nearest_net $pool $x $y [expr {$latency - $shift}]]
+        }
+      }
+      # Failing that, a clock buffer beside the gate takes its clock from an earlier tree net whose
+      # driver's slew at ss is at most clock_net_slew_limit; the buffer's own delay counts into the
+      # target. In the clean rebuild of 01c9eaa every upper net above the window's active gate had
+      # 0.3 ns or more of slew at ss, too much for a clock pin, and the gate's four-level subtree
+      # left its port register 0.737 ns after the mean.
+      if {($best eq "" || $best eq $net) && $latency ne ""} {
+        set tap_pool {}
+        if {[dict exists $taps $clock $root]} {
+          foreach {candidate candidate_latency} [dict get $taps $clock $root] {
+            if {$candidate ne $net && $candidate_latency < $latency - $shift / 2} {
+              lappend tap_pool $candidate $candidate_latency
+            }
+          }
+        }
+        set tap ""
+        if {[llength $tap_pool]} {
+          lassign [$iterm getAvgXY] found x y
+          set tap [nearest_net $tap_pool $x $y [expr {$latency - $shift - $eco_tap_buffer_delay}]]
+        }
+        if {$tap ne ""} {
+          set tap_latency [dict get [dict create {*}$tap_pool] $tap]
+          $iterm disconnect
+          $iterm connect $tap
+          lassign [$gate getLocation] gate_x gate_y
+          set gate_pin [sta_pin [$iterm getName]]
+          set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_slew_buffer -net [get_nets [$tap getName]] \
+                                             -load_pins [list $gate_pin] -location [list [microns $gate_x] [microns $gate_y]] \
+                                             -buffer_name eco_clock_tap_ -net_name eco_clock_tap_net_]]
+          set tapped_net [[$buffer findITerm X] getNet]
+          $tapped_net setSigType CLOCK
+          lappend changed_nets $net $tap $tapped_net
+          puts $cell_report [format "%-6d %-32s %-80s clock input from %s (%.3f ns earlier before the buffer) for %.3f" \
+                               $round $clock_slew_buffer [$gate getName] [$tap getName] [expr {$latency - $tap_latency}] $shift]
+          continue
         }
       }
       if {$best eq "" || $best eq $net} {
