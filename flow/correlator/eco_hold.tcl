@@ -504,6 +504,21 @@ proc pin_clock {pin} {
   return ""
 }
 
+# The clock at a clock gate's clock pin, where the timer names no active edge. Until 99c890d the
+# gates asked pin_clock, which gave none, so no late gate ever moved.
+proc gate_clock {pin} {
+  set clock [pin_clock $pin]
+  if {$clock ne ""} {
+    return $clock
+  }
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    if {[dict exists $corners slow]} {
+      return $clock
+    }
+  }
+  return ""
+}
+
 proc clock_latency {pin clock} {
   set arrival [pin_arrival $pin]
   return [expr {[dict get $arrival $clock slow] * 1e9}]
@@ -703,7 +718,7 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
       set iterm [$gate findITerm CLK]
       set net [$iterm getNet]
       set root [clock_root_net $net]
-      set clock [pin_clock [sta_pin [$iterm getName]]]
+      set clock [gate_clock [sta_pin [$iterm getName]]]
       set latency [expr {$clock eq "" ? "" : [net_latency $net $clock]}]
       # Sink leaves and upper tree nets below the same root, earlier than the gate's own net. In
       # the clean rebuild of 01c9eaa the window's active gate found only its own leaf among the
