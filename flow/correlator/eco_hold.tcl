@@ -656,6 +656,7 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
     set upper {}
     set taps {}
     set late_gates {}
+    set register_moves {}
     foreach entry $late {
       lassign $entry name pin clock shift
       if {![dict exists $candidates $clock]} {
@@ -704,11 +705,22 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
         }
       }
       set best_latency [dict get [dict create {*}$pairs] $best]
+      lappend register_moves [list $iterm $net $best $root $name [expr {$latency - $best_latency}] $shift]
+    }
+    # A register below a gate that moves stays where it is, since the gate's move shifts it too: in
+    # the clean rebuild of b4a11a5 a twiddle register moved 1.009 ns earlier and its gate 0.999 ns.
+    foreach move $register_moves {
+      lassign $move iterm net best root name gain shift
+      set gate [$root getFirstOutput]
+      if {$gate ne "NULL" && [dict exists $late_gates [$gate getInst]]} {
+        puts $cell_report [format "%-6d %-32s %-80s held, its gate %s moves" $round - $name [[$gate getInst] getName]]
+        continue
+      }
       $iterm disconnect
       $iterm connect $best
       lappend changed_nets $net $best
       puts $cell_report [format "%-6d %-32s %-80s clock %.3f ns earlier for %.3f, net %s" $round moved $name \
-                           [expr {$latency - $best_latency}] $shift [$best getName]]
+                           $gain $shift [$best getName]]
     }
     # A clock gate whose late port registers have no earlier leaf below it takes its own clock from
     # an earlier leaf above it, by their mean need: the register file's shadow registers sit alone
