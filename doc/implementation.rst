@@ -290,18 +290,61 @@ it keeps its clock and enable. Where no such leaf is earlier, as for a
 shadow register alone below a telescope delay gate, it may hang on an upper
 net of its own subtree whose driver's slew at ss is at most 0.2 ns (clock
 pins are held to 150 ps at tt), and failing that the gate takes its clock
-input from an earlier leaf. The moves are made in the first round, so that
+input from an earlier sink leaf or upper tree net below its own root, never
+its own net. (Until ``79a63c3`` the gate looked at sink leaves only and
+could pick its own: on the clean rebuild of ``01c9eaa`` the window's active
+gate did, and its port register stayed 0.740 ns after the clk_core mean.)
+Where no such net is earlier, the gate takes a clkbuf_8 beside it, fed from
+the tree net below its root whose latency best fits the need less the
+buffer's delay (0.3 ns, ``eco_tap_buffer_delay``), among nets whose driver
+has at most 0.5 ns of slew at ss. On that rebuild every upper net above the
+window's active gate had 0.3 ns or more of slew at ss, too much for a clock
+pin, and the gate's own subtree of four buffer levels set its register's
+lateness. Until ``1c6869f`` the step asked the timer for the clock at the
+gate's clock pin by its active edge, which a clock gate's pin does not
+have, so no late gate was ever moved in any run before it; the clock is
+now read from the pin's arrival. With that, on the same routes the
+window's active gate finds 26 earlier nets and takes one 0.30 ns earlier.
+A port register below a gate that moves stays on its own net (from
+``2abb412``), since the gate's move shifts it too. The moves are made in the first round, so that
 the second can repair the hold that they cost.
 
 The func session lists the pins over 0.65 ns of slew at ss (0.5 ns on
 antenna nets). Each such signal net's driver takes its family's strongest
-size of the same width, since a wider cell moves under other nets' wires,
-and a net whose pins stay over gets a buf_8 halfway between its driver and
-the centre of its loads. A clock net gets a clkbuf_16 there instead, but
-only a sink leaf and only from 0.65 ns: in the fifth full run's first ECO
-try, clock repeaters placed from the antenna threshold on the clk_core
-register tree's first net and on a delay net moved clk_core port registers
-to 1.514 ns off the mean in shift and left hold at -0.140 ns at ff.
+size of the same width, since a wider cell moves under other nets' wires.
+A signal net whose pins stay over is cut into groups: the pin over the
+threshold farthest from the driver, with every load within 300 um of it
+(``eco_group_radius``), gets a chain of buf_8 repeaters towards the group's
+centre, one for each 450 um of distance (``eco_chain_step``), spaced evenly
+between the driver and the centre, so that the driver, each repeater and
+the last one's group share the distance; the farthest pin left over the
+threshold starts the next group. (The first form, ``b4a11a5``, put the last
+repeater at the centre itself, which on the clean rebuild of ``01c9eaa``
+left small drivers of near groups the whole wire and read 0.951 ns at the
+repeater's input.)
+Until commit ``b4a11a5`` the net got one buf_8 halfway between its driver
+and the centre of all its loads, and in the clean rebuild of ``bd9d4a0`` a
+register-file write-data net with four shadow registers at the bottom edge
+and a gate 800 um above them kept the registers at 0.929 ns that way. A
+clock net gets one clkbuf_16 halfway to the centre of its loads, but only a
+sink leaf and only from 0.65 ns: in the fifth full run's first ECO try,
+clock repeaters placed from the antenna threshold on the clk_core register
+tree's first net and on a delay net moved clk_core port registers to
+1.514 ns off the mean in shift and left hold at -0.140 ns at ff.
+
+The ECO runs ``eco_rounds`` rounds (two), and a third only where a pin is
+still over the slew limit itself or hold still misses. A hold miss, setup
+lost at ss or a pin over the slew limit after the rounds stops the stage.
+
+Diodes raise a layer's allowed antenna ratio only up to the rule's last
+step. In the clean rebuild of ``bd9d4a0`` a met3 route into an SRAM
+address pin stood at a ratio of 13,239 against 12,189 after five rounds of
+diodes, and the stage went on. ``antenna_fill.tcl`` now checks each net
+after the rounds; a net still over the rule gets a buf_4 beside each macro
+input on it, so that the macro pin has a short route of its own, the diode
+rounds run again, and a net left over the rule (or one with no macro input)
+stops the stage. Neither this stop nor the ECO's slew stop has yet been
+seen to act on a real database.
 
 Routing only the changed nets again kept 318 shorts (with wider drivers)
 and then 204 (15 repeaters, 6 hold cells, 6 clock delay cells) through 40

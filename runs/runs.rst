@@ -207,3 +207,12 @@ column.
      - antenna: 1 net over the ratio
      - not recorded
      - signoff_fifth.rst
+   * - clean rebuild of 01c9eaa (sixth run; ECO from 1c6869f)
+     - ECO done; antenna repair in progress, sign-off not yet run
+     - +0.748 (extracted, ss, after the ECO; +0.737 before)
+     - 0
+     - +0.057 (ff, after the ECO; -0.016 before)
+     - 71 gcells, all at SRAM edges
+     - not yet run
+     - not recorded
+     - signoff_sixth.rst

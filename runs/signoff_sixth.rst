@@ -1,0 +1,116 @@
+Sixth full run: clean rebuild of 01c9eaa, ECO of 1c6869f
+========================================================
+
+This run rebuilt the block from a clean checkout of commit 01c9eaa on a
+newly set-up machine. Synthesis, floorplan, placement, the clock trees,
+global and detailed routing ran at 01c9eaa with ``FLOW_THREADS=8``
+(``make build/correlator/5_2_droute.odb``); the stages up to the detailed
+routes are the same in every later commit. The clone then took the ECO and
+antenna changes below and ran ``make signoff FLOW_THREADS=8
+SIGNOFF_RECORD=1`` from the ECO stage on. The ECO stage was started four
+times on the same detailed routes: the first three tries (b4a11a5, 79a63c3,
+99c890d) were stopped in their first round, once the round's choices showed
+the faults that the next commit answers. The try that completed ran at
+1c6869f. The commit after it (2abb412) changes only a case that this run
+does not meet (a port register moved below a gate that moves), so its ECO
+makes the same choices on these routes; the flow files of every later
+commit are those of 2abb412.
+
+A second clean rebuild (of b4a11a5, all stages from synthesis) ran beside
+it to its ECO and was stopped there, so that this run had the cores; its
+figures below are from its ECO's first look.
+
+At the time of this record the run was in antenna repair, in its fifth
+round; its fill, final views, sign-off, project checks and hand-off views had
+not run, so no verdict is recorded here yet.
+
+What changed since the fifth run, and why
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Cause it answers
+   * - b4a11a5
+     - ECO: a signal net's loads are taken in groups around the farthest
+       pin over the threshold (300 um), each group with a chain of buf_8
+       repeaters (one for each 450 um); a third round only where a pin is
+       over the limit itself or hold misses; a pin over the limit after the
+       rounds stops the stage. Antenna repair: a net that the diode rounds
+       leave over the rule gets a buf_4 beside each macro input on it, the
+       rounds run again, and a net left over the rule stops the stage
+     - the clean rebuild of bd9d4a0: one repeater at the centre of a
+       write-data net's loads 530 um below and 790 um above it left four
+       shadow registers at 0.929 ns; a met3 route into an SRAM address pin
+       stayed over the antenna ratio after five diode rounds and the stage
+       went on
+   * - 79a63c3
+     - ECO: the repeaters of a group stand evenly between the driver and
+       the group's centre; a late clock gate may take an upper tree net
+       below its root, never its own net
+     - first try of this run: a repeater at the centre of a near group left
+       its small driver the whole wire (0.951 ns at the repeater's input);
+       the window's active gate found only its own leaf
+   * - 99c890d
+     - ECO: a late clock gate with no earlier net for its clock pin takes a
+       clkbuf_8 beside it, fed from an earlier tree net
+     - second try: every upper net above the window's active gate had
+       0.3 ns or more of slew at ss
+   * - 1c6869f
+     - ECO: a clock gate's clock is read from its pin's arrival
+     - third try: the timer names no active edge at a clock gate's clock
+       pin, so the late-gate step had never moved a gate in any run; the
+       window's active gate stayed 0.740 ns after the clk_core mean (limit
+       0.5 ns)
+   * - 2abb412
+     - ECO: a port register below a clock gate that moves stays on its net
+     - the second clean rebuild's first round moved a twiddle register
+       1.009 ns earlier and then its gate 0.999 ns
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - placement
+     - ``gather_port_gates`` moved 5 gates and 9 cells (the four telescope
+       delay gates to their shadow registers at the bottom edge, one SRAM
+       read gate)
+   * - global and detailed route
+     - global route: overflow 71 gcells at the SRAM edges only, setup
+       +0.075 ns and hold +0.100 ns after its repair; detailed route:
+       0 violations, 2,600,698 um
+   * - ECO, before
+     - setup +0.737 ns at ss, hold -0.016 ns at ff (shift and capture);
+       the window's active gate left its port register 0.737 ns after the
+       clk_core mean in func (limit 0.5 ns); 163 pins over the thresholds
+   * - ECO, round 1
+     - the window's active gate took a leaf 0.302 ns earlier and the
+       twiddle gate of stage pair 1 one 0.281 ns earlier; 73 repeaters on
+       62 nets, one driver resized, 6 hold cells; after the whole-block
+       route: port registers within their limits (clk_core +0.422 ns),
+       hold -0.051 ns at ff, worst slew 0.785 ns at ss
+   * - ECO, round 2
+     - 13 repeaters, 25 hold cells; after: setup +0.748 ns at ss, hold
+       +0.057 ns at ff, clk_core port registers +0.430 ns in func and
+       +0.939 ns in shift and capture, clk_fab +0.113 ns; worst slew
+       0.740 ns at ss (limit 0.75), 23 pins over the thresholds
+   * - antenna repair and fill
+     - in progress: the first four rounds found 404, 38, 5 and 2 nets over
+       the rule (the first three with GRT-0243, a net that already has
+       diodes) and placed 2,385, 579, 123 and 20 diodes
+
+The ECO's worst slew after its rounds, 0.740 ns at
+``u_phase_rotator/u_cosine_rom/_903_/Y``, stands 10 ps under the limit
+before antenna repair, which can load such a net further.
+
+The second clean rebuild (b4a11a5, stopped at its ECO) read before its ECO:
+setup +0.598 ns at ss, hold -0.658 ns at ss in shift and capture, and the
+twiddle gate of stage pair 1 leaving a port register 1.282 ns after the
+clk_core mean in func. Its synthesis and placement differ from this run's,
+as every clean synthesis does.

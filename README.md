@@ -19,12 +19,14 @@ row in `signoff/pending` (`runs/signoff_fifth.rst`). It was a clean rebuild
 of commit `b8ce0e3` by `make signoff SIGNOFF_RECORD=1`, restarted twice at
 the ECO stage: synthesis through the detailed routes ran at `b8ce0e3`, the
 ECO stage was stopped twice and completed with the ECO of `dfbfb50`, and antenna repair, fill, the
-final views and sign-off ran at `7492c75`. The flow files of every later
-commit, this one included, are those of `dfbfb50`. The project checks and the
+final views and sign-off ran at `7492c75`. The flow files of the commits up to `01c9eaa` are
+those of `dfbfb50`. The project checks and the
 IHP reference's checks passed on the same build. A second clean rebuild of
 the same flow, whose synthesis came out differently, failed sign-off on 8 pins
 over the slew limit and one antenna net, so the flow does not yet reproduce
-the sign-off on every rebuild (see Open).
+the sign-off on every rebuild. The ECO and antenna repair have been changed
+for it since (`b4a11a5` to `2abb412`), and a sixth full run, a clean rebuild
+with those changes, is under way (`runs/signoff_sixth.rst`; see Open).
 
 Two fixes closed the last two classes. Placement now moves each clock gate
 that clocks port registers to its registers (the four telescope delay gates
@@ -82,8 +84,10 @@ final database. `signoff run signoff/correlator.toml --release` on that
 build, which admits nothing open and compares the figures with the row in
 `runs/signoff.csv`, gave **SIGNOFF PASS at correlator** (30 checks passed,
 the record check among them; frozen, rebuilt, levels and faults do not
-apply). The release commit is the one that carries this README; its flow is
-the one that built the fifth run.
+apply). The fifth run's flow is that of `dfbfb50`; the ECO and antenna
+repair have changed since (`b4a11a5` to `2abb412`), so this commit's flow is
+not the one that built the release's views, and a clean rebuild of it has not
+yet completed sign-off (see Open).
 
 The IHP reference cannot pass a release run: such a run admits no `--only`,
 and it fails the checks that need a layout or a final netlist, which the
@@ -119,22 +123,27 @@ view. The integration notes are in `doc/integration.rst`.
 - Thin margins in the fifth run: hold at ff has 30 ps left and the
   clock-pin slew at tt 3 ps (147.0 of 150 ps). Both pass; a rebuild can move
   them either way.
-- **The flow does not yet sign off every clean rebuild.** Two clean
-  syntheses of one commit give netlists 700 to 1,000 lines apart (ABC's pin
-  order), so rebuilds place and route differently. A clean rebuild of the
-  release's flow (`bd9d4a0`, `runs/signoff_fifth.rst`) met every port-skew
-  limit, setup and hold after its ECO, but left 4 pins at 0.929 ns of slew
-  at ss: one register-file write-data net runs from mid-die both to four
-  shadow registers at the bottom edge and to a gate 800 um above, and the
-  ECO put its one repeater at the centre of all five loads. Its
-  sign-off then read 8 pins over the slew limit (0.959 ns) and one net
-  into an SRAM address pin over the antenna ratio (13,239 against
-  12,189), so it failed. `antenna_fill.tcl` had ended its five rounds with
-  that net still in its own check, and goes on without failing.
-  An ECO whose repeaters serve only the far group of loads, in a chain of
-  one for each 450 um, took that net to the four registers alone and left
-  the worst pin at 0.747 ns after one round on the same routes; it was not
-  carried on to sign-off and is not in the flow.
+- **The flow has not yet signed off a clean rebuild of the release's own
+  flow.** Two clean syntheses of one commit give netlists 700 to 1,000
+  lines apart (ABC's pin order), so rebuilds place and route differently.
+  The clean rebuild of `bd9d4a0` (`runs/signoff_fifth.rst`) failed sign-off
+  on 8 pins over the slew limit (0.959 ns; one ECO repeater at the centre of
+  a write-data net's loads at both ends) and one net into an SRAM address
+  pin over the antenna ratio (13,239 against 12,189), which
+  `antenna_fill.tcl` left after five rounds without failing. Since then
+  (`b4a11a5` to `2abb412`, `doc/implementation.rst`): the ECO's slew repair
+  takes a net's loads in groups around the farthest pin over the threshold,
+  each with a chain of repeaters; a late clock gate takes an earlier tree
+  net, or a clock buffer fed from one (the step had never moved a gate,
+  since it did not find a gate's clock); a pin over the slew limit after the
+  rounds stops the ECO; and antenna repair puts a buffer beside a macro input
+  whose route the diodes leave over the rule, and stops if any net is left.
+  The sixth full run (clean checkout of `01c9eaa` through the detailed
+  routes, ECO of `1c6869f`, `runs/signoff_sixth.rst`) met every port-register
+  limit, setup (+0.748 ns) and hold (+0.057 ns at ff) after its ECO, with
+  the worst slew at 0.740 ns at ss, 10 ps under the limit before antenna
+  repair; its antenna repair, sign-off and project checks had not finished
+  when this README was written. Neither new stop has yet been seen to act.
 - The fifth run's ECO stage ran three times on the same detailed routes
   (`runs/signoff_fifth.rst`): the first try placed clock repeaters from the
   antenna threshold and was stopped. A later change (repeater chains on
