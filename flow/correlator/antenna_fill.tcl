@@ -43,7 +43,8 @@ proc antenna_nets {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[ant::check_net_violation $net]} {
+    # The checker takes the net's name
+    if {[ant::check_net_violation [$net getName]]} {
       lappend found $net
     }
   }
