@@ -343,8 +343,12 @@ diodes, and the stage went on. ``antenna_fill.tcl`` now checks each net
 after the rounds; a net still over the rule gets a buf_4 beside each macro
 input on it, so that the macro pin has a short route of its own, the diode
 rounds run again, and a net left over the rule (or one with no macro input)
-stops the stage. Neither this stop nor the ECO's slew stop has yet been
-seen to act on a real database.
+stops the stage. A guard compares the check by net with
+``check_antennas``: it stopped the sixth full run's first antenna stage,
+where the check by net had been given the database object instead of the
+net's name and found nothing (6e5294f). The stop for a net left over the
+rule and the ECO's slew stop have not yet been seen to act on a real
+database.
 
 Routing only the changed nets again kept 318 shorts (with wider drivers)
 and then 204 (15 repeaters, 6 hold cells, 6 clock delay cells) through 40

@@ -13,16 +13,28 @@ times on the same detailed routes: the first three tries (b4a11a5, 79a63c3,
 the faults that the next commit answers. The try that completed ran at
 1c6869f. The commit after it (2abb412) changes only a case that this run
 does not meet (a port register moved below a gate that moves), so its ECO
-makes the same choices on these routes; the flow files of every later
-commit are those of 2abb412.
+makes the same choices on these routes. Antenna repair, fill, the final
+views and sign-off ran at 6e5294f (below); the flow files of every later
+commit are those of 6e5294f.
 
 A second clean rebuild (of b4a11a5, all stages from synthesis) ran beside
 it to its ECO and was stopped there, so that this run had the cores; its
 figures below are from its ECO's first look.
 
-At the time of this record the run was in antenna repair, in its fifth
-round; its fill, final views, sign-off, project checks and hand-off views had
-not run, so no verdict is recorded here yet.
+The first antenna stage stopped at its own guard after its five diode
+rounds: ``check_antennas`` found 1 net over the rule, and the check by net,
+which was given the database object where it takes a net's name, found none
+(fixed in 6e5294f, which changes only that call). The stage then ran again
+from the ECO's database at 6e5294f. Pulling that commit also brought
+2abb412's ECO script into the clone, and make started the ECO stage again;
+it was stopped within seconds, before it wrote a database, but its log
+(``5_3_eco.log``) was emptied, so the ECO's figures here come from its
+reports (``5_3_eco_before.rpt``, ``5_3_eco_after.rpt``,
+``5_3_eco_cells.rpt``) and the make output. The script's date was set back
+so that make kept the completed ECO database. At the time of this record that second
+antenna stage was running; fill, the final views, sign-off, the project
+checks and the hand-off views had not run, so no verdict is recorded here
+yet.
 
 What changed since the fifth run, and why
 -----------------------------------------
@@ -68,6 +80,9 @@ What changed since the fifth run, and why
      - ECO: a port register below a clock gate that moves stays on its net
      - the second clean rebuild's first round moved a twiddle register
        1.009 ns earlier and then its gate 0.999 ns
+   * - 6e5294f
+     - antenna repair: the check by net takes the net's name
+     - this run's first antenna stage stopped at its guard
 
 Stages
 ------
@@ -101,9 +116,10 @@ Stages
        +0.939 ns in shift and capture, clk_fab +0.113 ns; worst slew
        0.740 ns at ss (limit 0.75), 23 pins over the thresholds
    * - antenna repair and fill
-     - in progress: the first four rounds found 404, 38, 5 and 2 nets over
-       the rule (the first three with GRT-0243, a net that already has
-       diodes) and placed 2,385, 579, 123 and 20 diodes
+     - first stage (stopped at its guard): five rounds found 404, 38, 5, 2
+       and 1 nets over the rule (GRT-0243, a net that already has diodes, in
+       three of them), placed 3,119 diodes in all, and left 1 net; second
+       stage: in progress
 
 The ECO's worst slew after its rounds, 0.740 ns at
 ``u_phase_rotator/u_cosine_rom/_903_/Y``, stands 10 ps under the limit

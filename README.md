@@ -25,7 +25,7 @@ IHP reference's checks passed on the same build. A second clean rebuild of
 the same flow, whose synthesis came out differently, failed sign-off on 8 pins
 over the slew limit and one antenna net, so the flow does not yet reproduce
 the sign-off on every rebuild. The ECO and antenna repair have been changed
-for it since (`b4a11a5` to `2abb412`), and a sixth full run, a clean rebuild
+for it since (`b4a11a5` to `6e5294f`), and a sixth full run, a clean rebuild
 with those changes, is under way (`runs/signoff_sixth.rst`; see Open).
 
 Two fixes closed the last two classes. Placement now moves each clock gate
@@ -85,7 +85,7 @@ build, which admits nothing open and compares the figures with the row in
 `runs/signoff.csv`, gave **SIGNOFF PASS at correlator** (30 checks passed,
 the record check among them; frozen, rebuilt, levels and faults do not
 apply). The fifth run's flow is that of `dfbfb50`; the ECO and antenna
-repair have changed since (`b4a11a5` to `2abb412`), so this commit's flow is
+repair have changed since (`b4a11a5` to `6e5294f`), so this commit's flow is
 not the one that built the release's views, and a clean rebuild of it has not
 yet completed sign-off (see Open).
 
@@ -131,7 +131,7 @@ view. The integration notes are in `doc/integration.rst`.
   a write-data net's loads at both ends) and one net into an SRAM address
   pin over the antenna ratio (13,239 against 12,189), which
   `antenna_fill.tcl` left after five rounds without failing. Since then
-  (`b4a11a5` to `2abb412`, `doc/implementation.rst`): the ECO's slew repair
+  (`b4a11a5` to `6e5294f`, `doc/implementation.rst`): the ECO's slew repair
   takes a net's loads in groups around the farthest pin over the threshold,
   each with a chain of repeaters; a late clock gate takes an earlier tree
   net, or a clock buffer fed from one (the step had never moved a gate,
@@ -142,8 +142,11 @@ view. The integration notes are in `doc/integration.rst`.
   routes, ECO of `1c6869f`, `runs/signoff_sixth.rst`) met every port-register
   limit, setup (+0.748 ns) and hold (+0.057 ns at ff) after its ECO, with
   the worst slew at 0.740 ns at ss, 10 ps under the limit before antenna
-  repair; its antenna repair, sign-off and project checks had not finished
-  when this README was written. Neither new stop has yet been seen to act.
+  repair. Its first antenna stage stopped at its own guard (the check by
+  net was called wrongly, fixed in `6e5294f`), and the stage was run again;
+  its sign-off and project checks had not finished when this README was
+  written. The stops for a net left over the antenna rule and for slew have
+  not yet been seen to act.
 - The fifth run's ECO stage ran three times on the same detailed routes
   (`runs/signoff_fifth.rst`): the first try placed clock repeaters from the
   antenna threshold and was stopped. A later change (repeater chains on
