@@ -39,6 +39,12 @@ puts "Antenna repair after the ECO: $round rounds, diodes $diodes_before -> $dio
 # diodes after five rounds, and the stage went on. A net still over the rule gets a buffer beside
 # each macro input on it, which leaves that pin a short route of its own, and its diode rounds run
 # again. A net over the rule after that stops the flow.
+# A stop here keeps the routed database for a look at the nets left (5_4_antenna_stopped.odb)
+proc antenna_stop {message} {
+  global build_dir
+  write_db $build_dir/5_4_antenna_stopped.odb
+  fail $message
+}
 proc antenna_nets {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
@@ -54,7 +60,7 @@ proc antenna_nets {} {
 set violations [check_antennas]
 set nets [antenna_nets]
 if {$violations && ![llength $nets]} {
-  fail "check_antennas found $violations nets over the rule, the check by net none"
+  antenna_stop "check_antennas found $violations nets over the rule, the check by net none"
 }
 set antenna_buffers 0
 if {[llength $nets]} {
@@ -82,7 +88,7 @@ if {[llength $nets]} {
       }
     }
     if {![llength $macro_pins]} {
-      fail "[$net getName] is over the antenna rule after $round rounds and has no macro input"
+      antenna_stop "[$net getName] is over the antenna rule after $round rounds and has no macro input"
     }
     lappend changed_nets $net
     foreach iterm $macro_pins {
@@ -115,7 +121,7 @@ if {[llength $nets]} {
   }
   set nets [antenna_nets]
   if {[llength $nets]} {
-    fail "[llength $nets] nets over the antenna rule after $antenna_buffers buffers: [join [lmap net $nets {$net getName}] {, }]"
+    antenna_stop "[llength $nets] nets over the antenna rule after $antenna_buffers buffers: [join [lmap net $nets {$net getName}] {, }]"
   }
   puts "Antenna buffers: $antenna_buffers, then $extra more diode rounds; diodes [count_diodes]"
 }
