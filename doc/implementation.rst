@@ -346,9 +346,11 @@ rounds run again, and a net left over the rule (or one with no macro input)
 stops the stage. A guard compares the check by net with
 ``check_antennas``: it stopped the sixth full run's first antenna stage,
 where the check by net had been given the database object instead of the
-net's name and found nothing (6e5294f). The stop for a net left over the
-rule and the ECO's slew stop have not yet been seen to act on a real
-database.
+net's name and found nothing (6e5294f). Run again, the stage stopped on
+a clock sink leaf of the corner turn's bank 0 write clock that five diode
+rounds left over the rule and that has no macro input; a stop now keeps
+the routed database as ``5_4_antenna_stopped.odb`` (e0972ab). The ECO's
+slew stop has not yet been seen to act on a real database.
 
 Routing only the changed nets again kept 318 shorts (with wider drivers)
 and then 204 (15 repeaters, 6 hold cells, 6 clock delay cells) through 40

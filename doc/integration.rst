@@ -528,3 +528,8 @@ hold +0.030 ns at ff and setup +0.632 ns at ss. What stays open:
   LEF58_ENCLOSURE rules of the kit's LEF.
 - The SRAM figures listed above stay estimates while the macros have only a
   typical Liberty view.
+- The views come from the fifth full run. The flow has changed since (the
+  ECO's slew repair and clock-gate moves, and antenna repair), and no clean
+  rebuild of the current flow has yet completed sign-off: the sixth full run
+  stopped in antenna repair on one clock-leaf net (run record *Sixth full
+  run*).

@@ -208,11 +208,11 @@ column.
      - not recorded
      - signoff_fifth.rst
    * - clean rebuild of 01c9eaa (sixth run; ECO from 1c6869f)
-     - ECO done; antenna repair in progress, sign-off not yet run
+     - antenna repair: stopped, 1 clock-leaf net over the rule after 5 rounds; sign-off not run
      - +0.748 (extracted, ss, after the ECO; +0.737 before)
      - 0
      - +0.057 (ff, after the ECO; -0.016 before)
      - 71 gcells, all at SRAM edges
-     - not yet run
+     - antenna: 1 net over the ratio (the stage's own check); DRC and LVS not run
      - not recorded
      - signoff_sixth.rst

@@ -1,5 +1,5 @@
-Sixth full run: clean rebuild of 01c9eaa, ECO of 1c6869f
-========================================================
+Sixth full run: clean rebuild of 01c9eaa, ECO of 1c6869f, stopped in antenna repair
+===================================================================================
 
 This run rebuilt the block from a clean checkout of commit 01c9eaa on a
 newly set-up machine. Synthesis, floorplan, placement, the clock trees,
@@ -31,10 +31,23 @@ it was stopped within seconds, before it wrote a database, but its log
 (``5_3_eco.log``) was emptied, so the ECO's figures here come from its
 reports (``5_3_eco_before.rpt``, ``5_3_eco_after.rpt``,
 ``5_3_eco_cells.rpt``) and the make output. The script's date was set back
-so that make kept the completed ECO database. At the time of this record that second
-antenna stage was running; fill, the final views, sign-off, the project
-checks and the hand-off views had not run, so no verdict is recorded here
-yet.
+so that make kept the completed ECO database.
+
+The second antenna stage made the same five rounds (404, 38, 5, 2 and 1
+nets over the rule; 3,119 diodes) and left one net, now found by both
+checks: ``clknet_2_1__leaf_u_corner_turn/u_corner_turn_bank0/write_clock``,
+a clock sink leaf of the corner turn's bank 0 write clock. It has no macro
+input, so the buffer step does not apply, and the stage stopped as it
+should rather than hand a net over the rule to sign-off. Its database was
+not kept (e0972ab now keeps it on such a stop), so the net's route and the
+pin over the rule have not been read.
+
+**The run therefore ends without a verdict**: fill, the final views,
+sign-off, the project checks and the hand-off views did not run. What it
+shows is that the ECO of 1c6869f closes the port-register limits, setup and
+hold on this rebuild's routes, with the worst slew 10 ps under the limit,
+and that antenna repair leaves one clock-leaf net that neither diodes nor
+the buffer step cure.
 
 What changed since the fifth run, and why
 -----------------------------------------
@@ -117,9 +130,10 @@ Stages
        0.740 ns at ss (limit 0.75), 23 pins over the thresholds
    * - antenna repair and fill
      - first stage (stopped at its guard): five rounds found 404, 38, 5, 2
-       and 1 nets over the rule (GRT-0243, a net that already has diodes, in
-       three of them), placed 3,119 diodes in all, and left 1 net; second
-       stage: in progress
+       and 1 nets over the rule (GRT-0243, a net that already has diodes,
+       twice), placed 3,119 diodes in all, and left 1 net; second
+       stage at 6e5294f: the same rounds, and a stop on the one net left, a
+       clock sink leaf with no macro input
 
 The ECO's worst slew after its rounds, 0.740 ns at
 ``u_phase_rotator/u_cosine_rom/_903_/Y``, stands 10 ps under the limit

@@ -25,8 +25,10 @@ IHP reference's checks passed on the same build. A second clean rebuild of
 the same flow, whose synthesis came out differently, failed sign-off on 8 pins
 over the slew limit and one antenna net, so the flow does not yet reproduce
 the sign-off on every rebuild. The ECO and antenna repair have been changed
-for it since (`b4a11a5` to `6e5294f`), and a sixth full run, a clean rebuild
-with those changes, is under way (`runs/signoff_sixth.rst`; see Open).
+for it since (`b4a11a5` to `e0972ab`). A sixth full run, a clean rebuild
+with those changes, closed timing, port skew and slew at its ECO but stopped
+in antenna repair on one clock-leaf net (`runs/signoff_sixth.rst`; see
+Open).
 
 Two fixes closed the last two classes. Placement now moves each clock gate
 that clocks port registers to its registers (the four telescope delay gates
@@ -85,7 +87,7 @@ build, which admits nothing open and compares the figures with the row in
 `runs/signoff.csv`, gave **SIGNOFF PASS at correlator** (30 checks passed,
 the record check among them; frozen, rebuilt, levels and faults do not
 apply). The fifth run's flow is that of `dfbfb50`; the ECO and antenna
-repair have changed since (`b4a11a5` to `6e5294f`), so this commit's flow is
+repair have changed since (`b4a11a5` to `e0972ab`), so this commit's flow is
 not the one that built the release's views, and a clean rebuild of it has not
 yet completed sign-off (see Open).
 
@@ -131,7 +133,7 @@ view. The integration notes are in `doc/integration.rst`.
   a write-data net's loads at both ends) and one net into an SRAM address
   pin over the antenna ratio (13,239 against 12,189), which
   `antenna_fill.tcl` left after five rounds without failing. Since then
-  (`b4a11a5` to `6e5294f`, `doc/implementation.rst`): the ECO's slew repair
+  (`b4a11a5` to `e0972ab`, `doc/implementation.rst`): the ECO's slew repair
   takes a net's loads in groups around the farthest pin over the threshold,
   each with a chain of repeaters; a late clock gate takes an earlier tree
   net, or a clock buffer fed from one (the step had never moved a gate,
@@ -143,10 +145,13 @@ view. The integration notes are in `doc/integration.rst`.
   limit, setup (+0.748 ns) and hold (+0.057 ns at ff) after its ECO, with
   the worst slew at 0.740 ns at ss, 10 ps under the limit before antenna
   repair. Its first antenna stage stopped at its own guard (the check by
-  net was called wrongly, fixed in `6e5294f`), and the stage was run again;
-  its sign-off and project checks had not finished when this README was
-  written. The stops for a net left over the antenna rule and for slew have
-  not yet been seen to act.
+  net was called wrongly, fixed in `6e5294f`); run again, the stage left one
+  net over the antenna rule after five diode rounds, a clock sink leaf of
+  the corner turn's bank 0 write clock with no macro input for the buffer
+  step, and stopped there. The run thus ended without sign-off, project
+  checks or hand-off views. Why diodes do not cure that clock leaf has not
+  been read (the stage now keeps its database on such a stop, `e0972ab`).
+  The ECO's slew stop has not yet been seen to act.
 - The fifth run's ECO stage ran three times on the same detailed routes
   (`runs/signoff_fifth.rst`): the first try placed clock repeaters from the
   antenna threshold and was stopped. A later change (repeater chains on
