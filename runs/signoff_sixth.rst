@@ -39,8 +39,14 @@ checks: ``clknet_2_1__leaf_u_corner_turn/u_corner_turn_bank0/write_clock``,
 a clock sink leaf of the corner turn's bank 0 write clock. It has no macro
 input, so the buffer step does not apply, and the stage stopped as it
 should rather than hand a net over the rule to sign-off. Its database was
-not kept (e0972ab now keeps it on such a stop), so the net's route and the
-pin over the rule have not been read.
+not kept (e0972ab now keeps it on such a stop), so its final route and the
+pin over the rule have not been read. On the ECO's database the same net
+(7 register clock pins) breaks no rule: its worst pin reads a met2 side-area
+ratio of 302.7 against 400 and met3 456 against 3,872, so the miss came
+with a later round's new route. The repair's log warns twice that it cannot
+repair a net that already has diodes (GRT-0243), which fits a net whose
+first diodes no longer suffice after it was routed again; a diode added by
+the flow itself beside the pin over the rule is the next step to try.
 
 **The run therefore ends without a verdict**: fill, the final views,
 sign-off, the project checks and the hand-off views did not run. What it

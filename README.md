@@ -149,8 +149,12 @@ view. The integration notes are in `doc/integration.rst`.
   net over the antenna rule after five diode rounds, a clock sink leaf of
   the corner turn's bank 0 write clock with no macro input for the buffer
   step, and stopped there. The run thus ended without sign-off, project
-  checks or hand-off views. Why diodes do not cure that clock leaf has not
-  been read (the stage now keeps its database on such a stop, `e0972ab`).
+  checks or hand-off views. On the ECO's database that net breaks no rule
+  (met2 side area 302.7 against 400), and the repair warns that it cannot
+  add to a net that already has diodes (GRT-0243), so the miss came with a
+  later round's route; the stage now keeps its database on such a stop
+  (`e0972ab`), and a diode placed by the flow itself beside the pin is the
+  next step to try.
   The ECO's slew stop has not yet been seen to act.
 - The fifth run's ECO stage ran three times on the same detailed routes
   (`runs/signoff_fifth.rst`): the first try placed clock repeaters from the
