@@ -349,7 +349,13 @@ where the check by net had been given the database object instead of the
 net's name and found nothing (6e5294f). Run again, the stage stopped on
 a clock sink leaf of the corner turn's bank 0 write clock that five diode
 rounds left over the rule and that has no macro input; a stop now keeps
-the routed database as ``5_4_antenna_stopped.odb`` (e0972ab). The ECO's
+the routed database as ``5_4_antenna_stopped.odb`` (e0972ab). The repair
+adds nothing to a net that already has diodes (GRT-0243), and that net broke
+no rule on the ECO's routes, so its miss came with a later round's route.
+Such a net without a macro input now takes a diode of the flow's own beside
+each of its input pins (up to 16 pins) before the rounds run again; this
+step was tried on a small test block only and has not yet run on the
+correlator. The ECO's
 slew stop has not yet been seen to act on a real database.
 
 Routing only the changed nets again kept 318 shorts (with wider drivers)

@@ -45,8 +45,9 @@ pin over the rule have not been read. On the ECO's database the same net
 ratio of 302.7 against 400 and met3 456 against 3,872, so the miss came
 with a later round's new route. The repair's log warns twice that it cannot
 repair a net that already has diodes (GRT-0243), which fits a net whose
-first diodes no longer suffice after it was routed again; a diode added by
-the flow itself beside the pin over the rule is the next step to try.
+first diodes no longer suffice after it was routed again. The flow now
+gives such a net a diode of its own beside each input pin; that step has not
+yet run on the block.
 
 **The run therefore ends without a verdict**: fill, the final views,
 sign-off, the project checks and the hand-off views did not run. What it

@@ -9,6 +9,9 @@ set_dont_use $dont_use
 set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
 # The buffer that goes beside a macro input whose route the diodes do not bring under the rule
 set antenna_buffer sky130_fd_sc_hd__buf_4
+# A net without a macro input that the diode rounds leave over the rule takes a diode beside each
+# of its input pins, up to this many pins
+set antenna_extra_diode_pins 16
 set route_args [list -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 
 # Antennas are repaired on the detailed routes rather than on the global routes: a repair there
@@ -63,6 +66,7 @@ if {$violations && ![llength $nets]} {
   antenna_stop "check_antennas found $violations nets over the rule, the check by net none"
 }
 set antenna_buffers 0
+set antenna_extra_diodes 0
 if {[llength $nets]} {
   puts "Nets over the antenna rule after the diode rounds: [join [lmap net $nets {$net getName}] {, }]"
   set block [ord::get_db_block]
@@ -87,10 +91,33 @@ if {[llength $nets]} {
         lappend macro_pins $iterm
       }
     }
-    if {![llength $macro_pins]} {
-      antenna_stop "[$net getName] is over the antenna rule after $round rounds and has no macro input"
-    }
     lappend changed_nets $net
+    if {![llength $macro_pins]} {
+      # A net without a macro input gets a diode of the flow's own beside each of its input pins,
+      # since the repair adds none to a net that already has diodes (GRT-0243). In the sixth full
+      # run a clock sink leaf with 7 register clock pins was left over the rule this way.
+      set inputs {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isClocked]} {
+          lappend inputs $iterm
+        }
+      }
+      if {![llength $inputs] || [llength $inputs] > $antenna_extra_diode_pins} {
+        antenna_stop "[$net getName] is over the antenna rule after $round rounds, has no macro input and\
+                      [llength $inputs] input pins"
+      }
+      set diode_master [[ord::get_db] findMaster $antenna_diode]
+      foreach iterm $inputs {
+        incr antenna_extra_diodes
+        set diode [odb::dbInst_create $block $diode_master antenna_extra_diode_$antenna_extra_diodes]
+        lassign [$iterm getAvgXY] found x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        puts "Diode [$diode getName] beside [$iterm getName] on [$net getName]"
+      }
+      continue
+    }
     foreach iterm $macro_pins {
       lassign [$iterm getAvgXY] found x y
       set pin [sta_pin [$iterm getName]]
@@ -121,9 +148,11 @@ if {[llength $nets]} {
   }
   set nets [antenna_nets]
   if {[llength $nets]} {
-    antenna_stop "[llength $nets] nets over the antenna rule after $antenna_buffers buffers: [join [lmap net $nets {$net getName}] {, }]"
+    antenna_stop "[llength $nets] nets over the antenna rule after $antenna_buffers buffers and $antenna_extra_diodes\
+                  own diodes: [join [lmap net $nets {$net getName}] {, }]"
   }
-  puts "Antenna buffers: $antenna_buffers, then $extra more diode rounds; diodes [count_diodes]"
+  puts "Antenna buffers: $antenna_buffers, own diodes: $antenna_extra_diodes, then $extra more diode rounds;\
+        diodes [count_diodes]"
 }
 
 # A diode can take the free site that a tie cell keeps on each side. Such ties move clear, with

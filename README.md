@@ -153,8 +153,8 @@ view. The integration notes are in `doc/integration.rst`.
   (met2 side area 302.7 against 400), and the repair warns that it cannot
   add to a net that already has diodes (GRT-0243), so the miss came with a
   later round's route; the stage now keeps its database on such a stop
-  (`e0972ab`), and a diode placed by the flow itself beside the pin is the
-  next step to try.
+  (`e0972ab`), and such a net now takes a diode of the flow's own beside
+  each of its input pins, a step that has not yet run on the block.
   The ECO's slew stop has not yet been seen to act.
 - The fifth run's ECO stage ran three times on the same detailed routes
   (`runs/signoff_fifth.rst`): the first try placed clock repeaters from the
