@@ -25,7 +25,7 @@ IHP reference's checks passed on the same build. A second clean rebuild of
 the same flow, whose synthesis came out differently, failed sign-off on 8 pins
 over the slew limit and one antenna net, so the flow does not yet reproduce
 the sign-off on every rebuild. The ECO and antenna repair have been changed
-for it since (`b4a11a5` to `e0972ab`). A sixth full run, a clean rebuild
+for it since (`b4a11a5` to `7cd51fe`). A sixth full run, a clean rebuild
 with those changes, closed timing, port skew and slew at its ECO but stopped
 in antenna repair on one clock-leaf net (`runs/signoff_sixth.rst`; see
 Open).
@@ -87,7 +87,7 @@ build, which admits nothing open and compares the figures with the row in
 `runs/signoff.csv`, gave **SIGNOFF PASS at correlator** (30 checks passed,
 the record check among them; frozen, rebuilt, levels and faults do not
 apply). The fifth run's flow is that of `dfbfb50`; the ECO and antenna
-repair have changed since (`b4a11a5` to `e0972ab`), so this commit's flow is
+repair have changed since (`b4a11a5` to `7cd51fe`), so this commit's flow is
 not the one that built the release's views, and a clean rebuild of it has not
 yet completed sign-off (see Open).
 
@@ -133,7 +133,7 @@ view. The integration notes are in `doc/integration.rst`.
   a write-data net's loads at both ends) and one net into an SRAM address
   pin over the antenna ratio (13,239 against 12,189), which
   `antenna_fill.tcl` left after five rounds without failing. Since then
-  (`b4a11a5` to `e0972ab`, `doc/implementation.rst`): the ECO's slew repair
+  (`b4a11a5` to `7cd51fe`, `doc/implementation.rst`): the ECO's slew repair
   takes a net's loads in groups around the farthest pin over the threshold,
   each with a chain of repeaters; a late clock gate takes an earlier tree
   net, or a clock buffer fed from one (the step had never moved a gate,
