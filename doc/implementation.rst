@@ -164,6 +164,9 @@ stage reads the previous stage's database and writes its own under
    * - antenna repair of the ECO's routes, tie cells cleared of diodes, fill
      - ``flow/correlator/antenna_fill.tcl``
      - ``5_route.odb``
+   * - slew repair of what antenna repair took over the limit, on the final routes
+     - ``flow/correlator/slew_eco.tcl``
+     - ``5_5_slew.odb``
    * - fill, final netlist, DEF, GDS, LEF abstract
      - ``flow/correlator/final.tcl``
      - ``6_final.odb``, ``6_final.gds``
@@ -353,10 +356,31 @@ the routed database as ``5_4_antenna_stopped.odb`` (e0972ab). The repair
 adds nothing to a net that already has diodes (GRT-0243), and that net broke
 no rule on the ECO's routes, so its miss came with a later round's route.
 Such a net without a macro input now takes a diode of the flow's own beside
-each of its input pins (up to 16 pins) before the rounds run again; this
-step was tried on a small test block only and has not yet run on the
-correlator. The ECO's
+each of its input pins (up to 16 pins) before the rounds run again. In
+the sixth run's third antenna stage the same clock leaf was left after the
+five rounds, took 13 such diodes and came out clean, with no net left over
+the rule. Six of the 13 stand beside diodes that the rounds had already
+hung on the net, since the step counts a diode's pin among the inputs; they
+add capacitance to a clock leaf and protect nothing more. The ECO's
 slew stop has not yet been seen to act on a real database.
+
+Antenna repair routes nets again after the ECO, so a net that the ECO left
+under its threshold can come out over the limit. In the sixth full run a
+register-file write-data net (``net4141``, a buf_16 to four shadow registers
+1.2 mm below) read 0.476 ns at ss on the ECO's routes and 0.761 ns at
+sign-off, where eight pins on it and its four diodes failed the slew limit:
+the antenna rounds had routed it again, its extracted resistance went from
+603 to 1,786 ohms, and its capacitance rose by 4%. ``slew_eco.tcl`` (stage
+``5_5_slew``) therefore takes the routed, filled block, extracts it at ss in
+a session of its own (the router cannot work on wires that OpenRCX has
+rewritten), and gives each net with a pin over 0.70 ns (the limit less
+``final_slew_margin``) repeater chains as the ECO does, with the net's
+diodes going along with their group. Only the changed nets are routed again;
+the stage then repairs antennas on them, moves tie cells clear of new
+diodes, fills, extracts the result in a new session and stops on any pin
+over the limit or any router violation. On the sixth run's routed database
+a first form, which left the diodes on the driver's net, kept the long
+route there and read 0.787 ns at the diodes.
 
 Routing only the changed nets again kept 318 shorts (with wider drivers)
 and then 204 (15 repeaters, 6 hold cells, 6 clock delay cells) through 40

@@ -28,7 +28,7 @@ synth-fft32: $(BUILD_DIR)/fft32/1_synth.v
 floorplan: $(BUILD_DIR)/2_2_pdn.odb
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/reports/3_place_shift_summary.rpt
 cts: $(BUILD_DIR)/4_cts.odb
-route: $(BUILD_DIR)/5_route.odb
+route: $(BUILD_DIR)/5_5_slew.odb
 final: $(FINAL_VIEWS)
 
 $(BUILD_DIR)/1_synth.v: synth/correlator.tcl $(SKY130_RTL_FILES)
@@ -105,9 +105,14 @@ $(BUILD_DIR)/5_3_eco.odb: flow/correlator/eco_hold.tcl flow/correlator/droute_re
 $(BUILD_DIR)/5_route.odb: flow/correlator/antenna_fill.tcl flow/correlator/droute_retry.tcl $(BUILD_DIR)/5_3_eco.odb
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_4_route.log flow/correlator/antenna_fill.tcl
 
+# Slew repair on the final routes, of what antenna repair took over the limit
+$(BUILD_DIR)/5_5_slew.odb: flow/correlator/slew_eco.tcl flow/correlator/droute_retry.tcl constraints/correlator.sdc \
+  $(BUILD_DIR)/5_route.odb
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_5_slew.log flow/correlator/slew_eco.tcl
+
 # Hand-off views: database, DEF, LEF abstract, netlist and constraints, then the GDS
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.lef $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc &: \
-    flow/correlator/final.tcl $(BUILD_DIR)/5_route.odb
+    flow/correlator/final.tcl $(BUILD_DIR)/5_5_slew.odb
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log flow/correlator/final.tcl
 
 $(BUILD_DIR)/6_final.gds: flow/stream_gds.py $(BUILD_DIR)/6_final.def $(SRAM_LEFS)

@@ -2,7 +2,7 @@
 source flow/common.tcl
 source flow/correlator/setup.tcl
 set_thread_count $threads
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_5_slew.odb
 read_libraries
 set block [ord::get_db_block]
 

@@ -1,0 +1,360 @@
+# Correlator slew repair on the final routes, after antenna repair and fill
+# Antenna repair routes nets again after the ECO and loads them with diodes, so a net that the ECO
+# left under its threshold can come out over the limit. In the sixth full run, a write-data net from
+# a buf_16 to four shadow registers 1.2 mm below (net4141) read 0.476 ns at ss on the ECO's routes
+# and 0.761 ns at sign-off: the antenna rounds had routed it again, its resistance went from 603 to
+# 1,786 ohms, and its capacitance rose by 4% with four diodes. This stage extracts the routed block
+# at ss; each net with a pin over the limit less final_slew_margin gets its loads in groups, each
+# group with a chain of repeaters from the driver (as in the ECO), and the changed nets alone are
+# routed again. Antennas on them are repaired, the block is extracted once more, and a pin over
+# the limit then stops the flow.
+source flow/common.tcl
+source flow/correlator/setup.tcl
+source flow/correlator/droute_retry.tcl
+set_thread_count $threads
+set stage 5_5_slew
+set parasitics_prefix $build_dir/$stage
+
+# Stage settings
+set final_slew_margin 0.05
+set final_repeater sky130_fd_sc_hd__buf_8
+set final_group_radius 300
+set final_chain_step 450
+set route_args [list -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+
+set threshold [expr {$slew_limit - $final_slew_margin}]
+
+# The timer's slow corner alone, with the func constraints
+proc read_slow {} {
+  global corner_lib macro_libs dont_use
+  define_corners slow
+  read_liberty -corner slow $corner_lib(slow)
+  foreach lib $macro_libs {
+    read_liberty -corner slow $lib
+  }
+  set_dont_use $dont_use
+}
+
+# Pins over a threshold at ss, from the timer's report: pin, slew
+proc slew_pins {threshold} {
+  set_max_transition $threshold [current_design]
+  tee -variable report {report_check_types -max_slew -violators -no_line_splits -scenes slow -digits 4}
+  set found {}
+  foreach {line pin limit slew slack} [regexp -all -inline -line \
+      {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$} $report] {
+    lappend found $pin $slew
+  }
+  # Every line of a violator's section must have been read
+  set listed [regexp -all -line {\(VIOLATED\)$} $report]
+  if {$listed != [llength $found] / 2} {
+    fail "read [expr {[llength $found] / 2}] of $listed slew violators at $threshold ns"
+  }
+  return $found
+}
+
+# Check session: extraction at ss with the kit's cut resistances, as in the ECO, and the pins over
+# the threshold. It runs apart from the editing session, since the detailed router reads the wires
+# that OpenRCX has rewritten with diagonal segments (DRT-1010).
+if {[info exists ::env(SLEW_CHECK_ODB)]} {
+  read_db $::env(SLEW_CHECK_ODB)
+  foreach {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [lindex $corner_rc(slow) 0]
+  write_spef $::env(SLEW_CHECK_SPEF)
+  read_slow
+  read_spef -corner slow $::env(SLEW_CHECK_SPEF)
+  set ::clock_tree_built 1
+  read_constraints func
+  set file [open $::env(SLEW_CHECK_OUT) w]
+  foreach {pin slew} [slew_pins $threshold] {
+    puts $file "slew $pin $slew"
+  }
+  puts $file [format "worst_setup %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+  close $file
+  exit 0
+}
+
+# Pins over the threshold on a database, from a check session: pin, slew
+proc check_slews {odb label} {
+  global build_dir stage threads parasitics_prefix
+  set out $build_dir/logs/${stage}_$label.slews
+  file delete $out
+  set ::env(SLEW_CHECK_ODB) $odb
+  set ::env(SLEW_CHECK_SPEF) ${parasitics_prefix}_${label}_slow.spef
+  set ::env(SLEW_CHECK_OUT) $out
+  set status [catch {exec openroad -exit -no_init -no_splash -threads $threads \
+                       -log $build_dir/logs/${stage}_$label.log flow/correlator/slew_eco.tcl > /dev/null 2>@1} message]
+  unset ::env(SLEW_CHECK_ODB) ::env(SLEW_CHECK_SPEF) ::env(SLEW_CHECK_OUT)
+  if {$status || ![file exists $out]} {
+    fail "slew check $label failed, see $build_dir/logs/${stage}_$label.log: $message"
+  }
+  set pins {}
+  set setup ""
+  set file [open $out]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^slew (\S+) (\S+)$} $line -> pin slew]} {
+      lappend pins $pin $slew
+    } elseif {[regexp {^worst_setup (\S+)$} $line -> setup]} {
+    } else {
+      fail "unread line in $out: $line"
+    }
+  }
+  close $file
+  if {$setup eq ""} {
+    fail "no worst setup slack in $out"
+  }
+  return [list $pins $setup]
+}
+
+lassign [check_slews $build_dir/5_route.odb before] pins setup_before
+read_db $build_dir/5_route.odb
+set block [ord::get_db_block]
+read_slow
+read_spef -corner slow ${parasitics_prefix}_before_slow.spef
+set ::clock_tree_built 1
+read_constraints func
+set report [open $report_dir/${stage}.rpt w]
+puts $report "Pins over $threshold ns of slew at ss on the routed block: [expr {[llength $pins] / 2}]"
+foreach {pin slew} $pins {
+  puts $report [format "  %-70s %.4f" $pin $slew]
+}
+flush $report
+puts "Pins over $threshold ns at ss: [expr {[llength $pins] / 2}]"
+
+if {[llength $pins]} {
+  # Nets of the pins, the macro pins' own limit aside
+  set slew_nets {}
+  foreach {name slew} $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      fail "no pin $name in the timer"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL"} {
+      fail "no net on $name"
+    }
+    dict set slew_nets $net 1
+  }
+  remove_fillers
+  set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_placement_padding -masters $tie_master -left 1 -right 1
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  # insert_buffer legalizes through the detailed placer, which crashes unless it has run once
+  detailed_placement
+  global_route -start_incremental -allow_congestion
+
+  # Groups and chains as in the ECO: the farthest load over the threshold with every load within
+  # final_group_radius of it; one repeater for each final_chain_step of the distance from the driver
+  # to the group's centre, spaced evenly between them. A clock net keeps one clock buffer halfway
+  # between its driver and its loads' centre.
+  set changed_nets {}
+  set repeaters {}
+  foreach net [dict keys $slew_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      fail "[$net getName] has no driver among cell pins"
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      # An antenna diode goes with its group: left behind, it keeps the long route to the loads on
+      # the driver's net (0.761 to 0.787 ns at four diodes on net4141 in a first try)
+      if {$iterm eq $driver} continue
+      set pin [sta_pin [$iterm getName]]
+      if {$pin eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $pin $x $y [get_property $pin slew_max]]
+    }
+    if {![llength $loads]} {
+      fail "[$net getName] has no load in the timer"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      set sum_x 0
+      set sum_y 0
+      set group {}
+      set worst 0.0
+      foreach load $loads {
+        lassign $load pin x y slew
+        incr sum_x $x
+        incr sum_y $y
+        lappend group $pin
+        set worst [expr {max($worst, $slew)}]
+      }
+      set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+      set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+      lappend repeaters [list $net $group [list [list $x $y]] $worst]
+      continue
+    }
+    set radius [dbu $final_group_radius]
+    set step [dbu $final_chain_step]
+    while 1 {
+      set far ""
+      set far_distance -1
+      foreach load $loads {
+        lassign $load pin x y slew
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$slew > $threshold && $distance > $far_distance} {
+          set far $load
+          set far_distance $distance
+        }
+      }
+      if {$far eq ""} break
+      lassign $far -> far_x far_y
+      set group {}
+      set rest {}
+      set worst 0.0
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign $load pin x y slew
+        if {abs($x - $far_x) + abs($y - $far_y) <= $radius} {
+          lappend group $pin
+          set worst [expr {max($worst, $slew)}]
+          incr sum_x $x
+          incr sum_y $y
+        } else {
+          lappend rest $load
+        }
+      }
+      set loads $rest
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      set count [expr {max(1, int(ceil(double($distance) / $step)))}]
+      set places {}
+      for {set k $count} {$k >= 1} {incr k -1} {
+        lappend places [list [expr {$driver_x + ($centre_x - $driver_x) * $k / ($count + 1)}] \
+                             [expr {$driver_y + ($centre_y - $driver_y) * $k / ($count + 1)}]]
+      }
+      lappend repeaters [list $net $group $places $worst]
+    }
+  }
+  set repeater_count 0
+  foreach entry $repeaters {
+    lassign $entry net loads places worst
+    set name [$net getName]
+    set clock_net [expr {[$net getSigType] eq "CLOCK"}]
+    set master [expr {$clock_net ? $clock_root_buffer : $final_repeater}]
+    set count [llength $loads]
+    lappend changed_nets $net
+    foreach place $places {
+      lassign $place x y
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [get_nets $name] -load_pins $loads \
+                                         -location [list [microns $x] [microns $y]] \
+                                         -buffer_name final_slew_ -net_name final_slew_net_]]
+      set repeated_net [[$buffer findITerm X] getNet]
+      if {$clock_net} {
+        $repeated_net setSigType CLOCK
+      }
+      lappend changed_nets $repeated_net
+      set input [sta_pin [[$buffer findITerm A] getName]]
+      if {$input eq "NULL"} {
+        fail "repeater [$buffer getName] on $name has no input pin in the timer"
+      }
+      set loads [list $input]
+      incr repeater_count
+      puts $report [format "repeater %s (%s) at (%.0f, %.0f) on %s for %d pins at up to %.3f ns" [$buffer getName] \
+                      $master [microns $x] [microns $y] $name $count $worst]
+    }
+  }
+  flush $report
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  require_legal_placement $stage
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose
+  file delete $report_dir/${stage}_drc.rpt
+  detailed_route_again {*}$route_args
+  for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    global_connect
+    detailed_route_again {*}$route_args
+  }
+  if {[check_antennas]} {
+    fail "nets over the antenna rule after the repeaters and $round diode rounds"
+  }
+  puts $report "Repeaters: $repeater_count on [dict size $slew_nets] nets; $round diode rounds after them"
+
+  # A diode can take the free site that a tie cell keeps on each side (antenna_fill.tcl)
+  set held {}
+  set tie_places {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tie_master} {
+      dict set tie_places [$inst getName] [$inst getLocation]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set moved_ties 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $tie_places [$inst getName]] || [dict get $tie_places [$inst getName]] eq [$inst getLocation]} continue
+    incr moved_ties
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts $report "Tie cells moved clear of diodes: $moved_ties"
+  if {$moved_ties} {
+    global_connect
+    detailed_route_again {*}$route_args
+  }
+  if {![file exists $report_dir/${stage}_drc.rpt]} {
+    fail "detailed route wrote no DRC report"
+  }
+  set drc [exec cat $report_dir/${stage}_drc.rpt]
+  if {[string trim $drc] ne ""} {
+    fail "[llength [regexp -all -inline -line {^\s*violation type:} $drc]] routing violations after the repeaters,\
+          see $report_dir/${stage}_drc.rpt"
+  }
+  filler_placement $fill_masters
+  global_connect
+
+  # The routed block extracted again in a check session: no pin may be over the limit
+  write_db $build_dir/${stage}_edit.odb
+  lassign [check_slews $build_dir/${stage}_edit.odb after] left setup_after
+  set over 0
+  puts $report "After: [expr {[llength $left] / 2}] pins over $threshold ns at ss; worst setup at ss\
+                $setup_before ns before, $setup_after ns after"
+  foreach {pin slew} $left {
+    puts $report [format "  %-70s %.4f" $pin $slew]
+    if {$slew > $slew_limit} {
+      incr over
+    }
+  }
+  flush $report
+  if {$over} {
+    fail "$over pins over the slew limit of $slew_limit ns at ss after the repeaters"
+  }
+  file delete $build_dir/${stage}_edit.odb
+}
+close $report
+require_legal_placement $stage
+require_power_grid $stage
+check_antennas -report_file $report_dir/${stage}_antennas.rpt
+write_stage $build_dir/$stage.odb
