@@ -9,9 +9,10 @@ notes give the chip team what it needs to instantiate, place, route, power and
 test it. The block's function and registers are in the specification and the
 interface specification. Only the interface is repeated here.
 
-The block is signed off: the fifth full run (commit ``b8ce0e3``, run record
-*Fifth full run*) gave SIGNOFF PASS, and the hand-off views of release 1.0
-come from its final database. Its figures are in the README. The figures in
+The block is signed off: the sixth full run (clean checkout of ``01c9eaa``,
+finished at ``8e6b0ec``, run record *Sixth full run*) gave SIGNOFF PASS, and
+the hand-off views of release 1.0 come from its final database. Its figures
+are in the README. The figures in
 these notes come from the rebuild of ``51dcd55`` (run record *Second full
 sign-off run*) unless a paragraph names another run; pins, grid, scan and port
 budgets have not changed since, while the clock trees, hold and slew were
@@ -517,19 +518,22 @@ same 1,072 result words in the rebuild of ``51dcd55``.
 Open items
 ----------
 
-The fifth full run ends with SIGNOFF PASS and no pending item: every port
-register within its limit at ss (clk_core 0.335 ns in func and 1.228 ns in
-shift and capture, clk_fab 0.140 ns), no pin over the 0.75 ns slew limit,
-hold +0.030 ns at ff and setup +0.632 ns at ss. What stays open:
+The sixth full run ends with SIGNOFF PASS and no pending item: every port
+register within its limit at ss (clk_core 0.490 ns in func and 1.028 ns in
+shift and capture, clk_fab 0.101 ns, clk_dig 0.142 ns), no pin over the
+0.75 ns slew limit, hold +0.019 ns at ff and setup +0.748 ns at ss. What
+stays open:
 
-- Hold at ff (30 ps) and the clock-pin slew at tt (147.0 of 150 ps) pass
-  with little margin.
+- The clk_core port registers in func (10 ps left of 0.5 ns at ss), hold at
+  ff (19 ps) and the clock-pin slew at tt (138.7 of 150 ps) pass with little
+  margin.
 - DRC did not check density, and the router's checker skips some
   LEF58_ENCLOSURE rules of the kit's LEF.
 - The SRAM figures listed above stay estimates while the macros have only a
   typical Liberty view.
-- The views come from the fifth full run. The flow has changed since (the
-  ECO's slew repair and clock-gate moves, and antenna repair), and no clean
-  rebuild of the current flow has yet completed sign-off: the sixth full run
-  stopped in antenna repair on one clock-leaf net (run record *Sixth full
-  run*).
+- The sixth run is not one ``make signoff`` from a clean checkout of one
+  commit: its stages ran at the commits that the run record names, and the
+  flow files of ``8e6b0ec`` are those of the release. A clean rebuild of
+  ``79e59eb`` (run record *Seventh full run*) stopped in its ECO, with the
+  clk_dig tree's root net at 1.0 ns of slew and hold 9 ps short in shift,
+  so the flow does not yet reproduce the sign-off on every rebuild.

@@ -207,12 +207,21 @@ column.
      - antenna: 1 net over the ratio
      - not recorded
      - signoff_fifth.rst
-   * - clean rebuild of 01c9eaa (sixth run; ECO from 1c6869f)
-     - antenna repair: stopped, 1 clock-leaf net over the rule after 5 rounds; sign-off not run
-     - +0.748 (extracted, ss, after the ECO; +0.737 before)
+   * - clean rebuild of 01c9eaa (sixth run; ECO from 1c6869f, antenna repair from 79e59eb, slew stage from 8e6b0ec)
+     - sign-off: PASS (first sign-off at 79e59eb: FAIL, electrical, 8 pins of one net up to 0.761 ns at ss)
+     - +0.748 (sign-off, ss; +0.737 before the ECO)
      - 0
-     - +0.057 (ff, after the ECO; -0.016 before)
+     - +0.019 (ff, sign-off, shift and capture; -0.016 before the ECO)
      - 71 gcells, all at SRAM edges
-     - antenna: 1 net over the ratio (the stage's own check); DRC and LVS not run
-     - not recorded
+     - DRC, LVS and antennas pass
+     - 700,262
      - signoff_sixth.rst
+   * - clean rebuild of 79e59eb (seventh run)
+     - ECO: stopped after 3 rounds, hold -0.009 ns at ss in shift; clk_dig root at 1.0 ns of slew
+     - +0.384 (extracted, ss, after the ECO; +0.369 before)
+     - 0
+     - -0.090 (ff, after the ECO; -0.168 at tt; -0.536 at ff before)
+     - 88 gcells, all at SRAM edges
+     - not run
+     - not recorded
+     - signoff_seventh.rst

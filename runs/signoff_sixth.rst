@@ -1,5 +1,5 @@
-Sixth full run: clean rebuild of 01c9eaa, ECO of 1c6869f, stopped in antenna repair
-===================================================================================
+Sixth full run: clean rebuild of 01c9eaa, ECO of 1c6869f, slew stage of 8e6b0ec, SIGNOFF PASS
+==============================================================================================
 
 This run rebuilt the block from a clean checkout of commit 01c9eaa on a
 newly set-up machine. Synthesis, floorplan, placement, the clock trees,
@@ -13,9 +13,16 @@ times on the same detailed routes: the first three tries (b4a11a5, 79a63c3,
 the faults that the next commit answers. The try that completed ran at
 1c6869f. The commit after it (2abb412) changes only a case that this run
 does not meet (a port register moved below a gate that moves), so its ECO
-makes the same choices on these routes. Antenna repair, fill, the final
-views and sign-off ran at 6e5294f (below); the flow files of every later
-commit are those of 6e5294f.
+makes the same choices on these routes. Antenna repair ran three times
+(below); the third, at 79e59eb, completed. The final views and a first
+sign-off ran at 79e59eb and failed on the slew limit; the clone then took
+8e6b0ec, which adds the slew stage (``5_5_slew``) after antenna repair, and
+``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=1`` ran from that stage on:
+the slew stage, the final views, sign-off, the IHP reference's checks and
+the project checks, then ``make handoff handoff-check HANDOFF_THREADS=3``
+and ``signoff run signoff/correlator.toml --release`` on the same build.
+The flow files of 8e6b0ec are those of the commits after it up to the one
+that records this run.
 
 A second clean rebuild (of b4a11a5, all stages from synthesis) ran beside
 it to its ECO and was stopped there, so that this run had the cores; its
@@ -46,15 +53,91 @@ ratio of 302.7 against 400 and met3 456 against 3,872, so the miss came
 with a later round's new route. The repair's log warns twice that it cannot
 repair a net that already has diodes (GRT-0243), which fits a net whose
 first diodes no longer suffice after it was routed again. The flow now
-gives such a net a diode of its own beside each input pin; that step has not
-yet run on the block.
+gives such a net a diode of its own beside each input pin (7cd51fe).
 
-**The run therefore ends without a verdict**: fill, the final views,
-sign-off, the project checks and the hand-off views did not run. What it
-shows is that the ECO of 1c6869f closes the port-register limits, setup and
-hold on this rebuild's routes, with the worst slew 10 ps under the limit,
-and that antenna repair leaves one clock-leaf net that neither diodes nor
-the buffer step cure.
+The third antenna stage (79e59eb, on the same ECO database) made the same
+five rounds, left the same clock leaf over the rule, gave it 13 diodes of
+its own (beside its 7 clock pins and, needlessly, beside the 6 diodes that
+the rounds had hung on it), routed it again and found no net over the rule;
+it then moved 6 tie cells clear of diodes, filled and wrote ``5_route.odb``
+(3,132 diodes in all).
+
+The first sign-off (79e59eb) failed one check, electrical: 8 pins over the
+0.75 ns slew limit at ss in every mode, all on one net: ``net4141``, from
+``wire4150`` (a buf_16 at y = 1,208 um) to the shadow registers
+``u_register_file/shadow_delays[7]``, ``[17]``, ``[27]`` and ``[37]`` at
+the bottom edge and their four diodes, worst 0.7614 ns at
+``ANTENNA_2073/DIODE``. Every other check passed, among them antenna, DRC
+and LVS, and so did the IHP reference's checks and the project checks. On the ECO's
+database the same pins read 0.476 ns at ss; the extracted net then had 603
+ohms and 0.2853 pF of wire, and at sign-off 1,786 ohms and 0.2917 pF: the
+antenna rounds hung four diodes on it and routed it again with three times
+the resistance. The ECO repairs nets that break the antenna rule from
+0.5 ns, and this one stood at 0.476 ns.
+
+The slew stage (8e6b0ec) extracted ``5_route.odb`` at ss, found 10 pins over
+0.70 ns (the 8 above and a cosine-ROM net at 0.740 ns), put three buf_8
+repeaters on ``net4141`` (one for each 450 um towards the registers, the
+diodes going with them) and one on the cosine-ROM net, routed the changed
+nets again with no violation and no antenna left, and read after a new
+extraction: 2 pins over 0.70 ns, the worst 0.7256 ns (the cosine-ROM
+driver), setup at ss +0.7475 ns before and after.
+
+The second sign-off (8e6b0ec) gave **SIGNOFF PASS at correlator**: 29
+checks passed and none failed; frozen, rebuilt, levels, faults and record
+do not apply (the run wrote its 14 figures to ``runs/signoff.csv``). The
+IHP reference's checks (lock, design, size, bench, coverage) passed
+(76,868 cells), and so did the project checks: every floorplan target on
+the routed database (46.14% routed utilization), 9 of 9 scan-chain tests,
+44 of 44 four-state reset cases, and 1,072 of 1,072 workload words equal
+between the final sky130 netlist and the IHP synthesis. ``make handoff
+handoff-check`` built every view from the final database (manifest commit
+8e6b0ec) and every view check passed. The release run on the same build
+had not ended when this record was written.
+
+.. image:: route_01c9eaa.png
+   :width: 480
+   :alt: Routed layout of the sixth full run: delay lines along the bottom, corner-turn banks in the middle, accumulator banks along the top, keep-out at the lower right
+
+Figures of the second sign-off
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup at ss (func, shift, capture)
+     - +0.748 ns (func); +21.297 ns in shift and capture
+   * - hold
+     - ff: +0.030 ns in func, +0.019 ns in shift and capture; tt: +0.080
+       and +0.070 ns; ss: +0.225 and +0.216 ns
+   * - slew at ss
+     - 0 pins over 0.75 ns; worst listed 0.615 ns at
+       ``u_delay_line1/u_sram/u_macro/addr1[7]``
+   * - port registers at ss
+     - func: clk_core 0.490 ns (limit 0.5, ``u_window/slope_write_generation[1]``),
+       clk_fab 0.101 ns, clk_dig 0.142 ns; shift and capture: clk_core
+       1.028 ns (limit 1.5)
+   * - clock-pin slew at tt
+     - 138.75 ps (limit 150), 0 of 11,273 pins over
+   * - mean register arrival at ss (tt)
+     - clk_core 4.757 ns (2.676), clk_fab 3.583 ns (1.962), clk_dig
+       3.419 ns (1.886)
+   * - LVS
+     - 510,399 instances, 52,449 nets and 150 ports compared
+   * - DRC, antennas, routing
+     - 236 KLayout rules, 0 violations; 0 nets over an antenna rule; 0
+       opens, 0 shorts, 0 router violations
+   * - IR drop (static)
+     - 0.037% on VDD, 0.039% on VSS
+   * - power at tt on the workload
+     - 145.3 mW, of it 80.6 mW in the macros
+   * - cells
+     - 48,382 placed (43,996 logic, 1,254 ties, 3,132 diodes); cell area
+       700,262 um2; 35,474 synthesized
+   * - wire
+     - 2,588,396 um
 
 What changed since the fifth run, and why
 -----------------------------------------
@@ -103,6 +186,19 @@ What changed since the fifth run, and why
    * - 6e5294f
      - antenna repair: the check by net takes the net's name
      - this run's first antenna stage stopped at its guard
+   * - e0972ab, 7cd51fe
+     - antenna repair: a stop keeps the routed database; a net left over
+       the rule without a macro input takes a diode of the flow's own
+       beside each of its input pins (up to 16), and the rounds run again
+     - the second antenna stage stopped on a clock sink leaf with 7
+       register clock pins
+   * - 8e6b0ec
+     - slew stage after antenna repair (``5_5_slew``): extraction at ss,
+       repeater chains on nets with a pin over 0.70 ns, diodes moving with
+       their loads, incremental route, antenna rounds, a new extraction,
+       and a stop on any pin over 0.75 ns
+     - the first sign-off: 8 pins of ``net4141`` over the slew limit
+       (0.761 ns) after the antenna rounds had routed it again
 
 Stages
 ------
@@ -140,7 +236,21 @@ Stages
        and 1 nets over the rule (GRT-0243, a net that already has diodes,
        twice), placed 3,119 diodes in all, and left 1 net; second
        stage at 6e5294f: the same rounds, and a stop on the one net left, a
-       clock sink leaf with no macro input
+       clock sink leaf with no macro input; third stage at 79e59eb: the same
+       rounds, 13 own diodes on that leaf, no net left, 6 tie cells moved,
+       3,132 diodes in all
+   * - first sign-off (79e59eb)
+     - SIGNOFF FAIL, electrical only: 8 pins of ``net4141`` up to 0.7614 ns
+       at ss (limit 0.75); setup +0.748 ns at ss, hold +0.019 ns at ff;
+       every other check passed, as did the IHP reference's checks and the
+       project checks
+   * - slew stage (8e6b0ec)
+     - 10 pins over 0.70 ns at ss before; 4 buf_8 repeaters on 2 nets (3 on
+       ``net4141``), no router violation, no diode round needed; 2 pins over
+       0.70 ns after, the worst 0.7256 ns; setup at ss +0.7475 ns before and
+       after
+   * - sign-off (8e6b0ec)
+     - SIGNOFF PASS; figures below
 
 The ECO's worst slew after its rounds, 0.740 ns at
 ``u_phase_rotator/u_cosine_rom/_903_/Y``, stands 10 ps under the limit
