@@ -92,8 +92,11 @@ the routed database (46.14% routed utilization), 9 of 9 scan-chain tests,
 44 of 44 four-state reset cases, and 1,072 of 1,072 workload words equal
 between the final sky130 netlist and the IHP synthesis. ``make handoff
 handoff-check`` built every view from the final database (manifest commit
-8e6b0ec) and every view check passed. The release run on the same build
-had not ended when this record was written.
+8e6b0ec) and every view check passed. ``signoff run
+signoff/correlator.toml --release`` on the same build, started once the
+sign-off had written its figures, gave **SIGNOFF PASS at correlator**: 30
+checks passed, among them record (16 of 16 items within 2% of
+``runs/signoff.csv``); frozen, rebuilt, levels and faults do not apply.
 
 .. image:: route_01c9eaa.png
    :width: 480

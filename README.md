@@ -22,8 +22,9 @@ views, sign-off, the project checks and the hand-off views at `8e6b0ec`.
 The flow files of `8e6b0ec` are those of this commit. The project checks and the IHP reference's checks passed on the same
 build, and the hand-off views were built from its final database with
 every view check passing.
-The release run (`signoff run --release`) on this build had not ended
-when this commit was made.
+`signoff run signoff/correlator.toml --release` on the same build gave
+**SIGNOFF PASS at correlator** (30 checks passed, the record check among
+them).
 
 It is not a single `make signoff` from a clean checkout of one commit: the
 flow changed while the run went on, and each later stage ran at the commit
@@ -90,7 +91,9 @@ Release 1.0 is the sixth full run's block: SIGNOFF PASS at `correlator`, the
 project checks passing, and the hand-off views built and checked from its
 final database (manifest: commit `8e6b0ec`). `signoff run signoff/correlator.toml --release`
 on that build, which admits nothing open and compares the figures with the
-row in `runs/signoff.csv`, had not ended when this commit was made.
+row in `runs/signoff.csv`, gave **SIGNOFF PASS at correlator** (30 checks
+passed, the record check among them; frozen, rebuilt, levels and faults do
+not apply).
 
 The IHP reference cannot pass a release run: such a run admits no `--only`,
 and it fails the checks that need a layout or a final netlist, which the
