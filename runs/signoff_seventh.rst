@@ -46,7 +46,10 @@ Causes read from the databases
 - The clk_dig root: the clock mux (a mux2_2) and the two clkbuf_16 that it
   drives stand within 30 um of each other, as in the sixth run, but the
   net between them was extracted at 0.108 pF and 234 ohms, against
-  0.029 pF and 128 ohms in the sixth run: its route detours. With 1.0 ns of
+  0.029 pF and 128 ohms in the sixth run: its route detours. The detour is
+  already in the detailed routes before the ECO (``5_2_droute.odb``): the
+  net's wire spans x = 95 to 371 um, mostly on met3, against 303 to 373 um
+  in the sixth run, for pins between x = 318 and 372 um. With 1.0 ns of
   slew at the mux, every clk_dig register is late, and in shift and capture,
   where the digitizer side runs on the test clock, the capture registers sit
   1.6 to 2.2 ns after the clk_core mean. The ECO gives clock nets repeaters
