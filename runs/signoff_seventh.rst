@@ -49,7 +49,13 @@ Causes read from the databases
   0.029 pF and 128 ohms in the sixth run: its route detours. The detour is
   already in the detailed routes before the ECO (``5_2_droute.odb``): the
   net's wire spans x = 95 to 371 um, mostly on met3, against 303 to 373 um
-  in the sixth run, for pins between x = 318 and 372 um. With 1.0 ns of
+  in the sixth run, for pins between x = 318 and 372 um. Its global-route
+  guide starts at ``delaybuf_0_clk_dig`` (y = 514 um) in the gcell row
+  that holds the delay-line SRAMs' top edge (y = 510.6 to 517.5 um; the
+  macros end at 511.4 um), runs west on met3 to x = 55 um, beyond delay
+  line 0's west edge (60.1 um), climbs on met4 there, and returns east on
+  met3 one row up. Clock nets route on met3 and met4 only, and the guide
+  fits met4 being unavailable in that row over the macros. With 1.0 ns of
   slew at the mux, every clk_dig register is late, and in shift and capture,
   where the digitizer side runs on the test clock, the capture registers sit
   1.6 to 2.2 ns after the clk_core mean. The ECO gives clock nets repeaters
