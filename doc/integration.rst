@@ -181,8 +181,9 @@ the delay of each crossing, mostly to one core period, and check no hold
 across clocks. There is one rate limit. The digitizer clock must not run
 faster than clk_core/5 plus 1% (16.16 MHz with clk_core at 80 MHz), because
 the block transforms a frame in the time that the digitizer delivers one hop.
-At the nominal 5:1 ratio no hop is skipped, and with clk_dig 50 ppm fast about
-one frame in 15,000 is skipped and counted in SKIP_COUNT.
+At the nominal 5:1 ratio no hop is skipped, and with clk_dig 50 ppm fast a hop
+is skipped about once in 5,600 frames (6,250 at N = 32) and counted in
+SKIP_COUNT.
 
 The block is timed with 375 ps of setup and 50 ps of hold uncertainty on every
 clock, 5% early and late derates on cells and wires, and 10% on the SRAM

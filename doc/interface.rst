@@ -31,7 +31,8 @@ Ports
      - in
      - 1
      -
-     - digitizer clock, 16 MHz, one sample per telescope per cycle
+     - digitizer clock, 16 MHz and never faster than clk_core/5 plus 1%, one
+       sample per telescope per cycle
    * - rst_dig_n
      - in
      - 1
@@ -137,7 +138,8 @@ Only word transfers (ahb_hsize = 2, address bits 1:0 = 0) are supported.
 
 The ERROR response follows AMBA AHB-Lite: ahb_hresp is 1 for two cycles, with
 ahb_hreadyout low in the first and high in the second. ahb_hrdata is 0 except
-in the data phase of a successful read. While ahb_hresetn is low, ahb_hreadyout
+in the data phase of a successful read. Outside its own data phases the slave
+drives ahb_hreadyout 1 and ahb_hresp OKAY. While ahb_hresetn is low, ahb_hreadyout
 is 1 and ahb_hresp is 0, and the first transfer after its release is taken
 normally, including one whose address phase is in the first clk_fab cycle
 after the release.
@@ -204,7 +206,10 @@ read as 0 and ignore writes.
      - R (core)
      - 0x8
      - [0] ENABLE as seen by the core, [1] FILLED (the last frame started was
-       filled), [2] INTEGRATING, [3] HALF (the completed half that the result
+       filled), [2] INTEGRATING (1 from the first frame of an integration until
+       ENABLE falls, a digitizer reset or a FIFO overflow, also between
+       back-to-back integrations; 0 while only armed, and 0 after such a stop
+       even while the last integration still completes), [3] HALF (the completed half that the result
        window shows), [8] SATURATED, [9] ABORTED, [10] FIFO_OVERFLOW (sticky
        bits 8 to 10, cleared by COMMIT[1])
    * - 0x044
@@ -249,6 +254,8 @@ ones. The result window holds, at byte offset ``0x800 + 4*(16*bin + word)``,
 word ``word`` (0 to 15, as listed under Cross-multiplication and
 accumulation in the specification) of bin ``bin`` (0 to 31), as a 32-bit two's
 complement value. Its contents are undefined until DONE_COUNT is at least 1.
+At N = 32 (bins 0 to 15), reads of 0xC00 to 0xFFC return the words of 0x800
+to 0xBFC.
 
 Commit
 ~~~~~~
@@ -259,11 +266,13 @@ bits when it takes the bundle; the configuration is then sent too but only
 applies if bit 0 is also set. COMMIT reads 1 until the core has taken the
 bundle into its pending slot, which happens as soon as the slot is free. The
 bundle then applies at the first hop start that is at least two hops after the
-previous generation change (at most about 4 us later). Because the shadow
+previous generation change (at most about two hops later, 4 us at 16 MHz). Because the shadow
 registers are the bundle's source, a write to any of them while COMMIT reads 1
 waits (ahb_hreadyout low) until the core has taken the bundle, and then takes
-effect. A commit that the core did not take before a core reset is lost, and
-COMMIT reads 0 from then on.
+effect. A write with bit 1 alone needs no pending slot: the core takes it, and
+clears, as soon as it arrives, also while a commit waits in the slot. A commit
+that the core did not take before a core reset is lost, and COMMIT reads 0
+from then on.
 
 
 When requests meet

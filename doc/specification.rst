@@ -37,7 +37,7 @@ Clocks, resets and modes
      - rst_core_n, through a two-stage reset synchronizer
      - FIFO read side to the accumulators, integration control, core side of the host bridge
    * - clk_dig
-     - 16 MHz (62.5 ns)
+     - 16 MHz (62.5 ns), never faster than clk_core/5 plus 1%
      - rst_dig_n, through a two-stage reset synchronizer
      - sample capture and the FIFO write side
    * - clk_fab
@@ -116,7 +116,9 @@ side keeps its FIFO write pointer at zero and drops every sample, and the host
 side answers every access that needs the core with an ERROR response and
 cancels a commit or read in flight (see the interface specification). The
 register file keeps its contents, so software must commit again after a core
-reset.
+reset. The first sample passed to the core after a core reset is the one taken
+on the clk_dig edge on which the digitizer side's flag falls, the fourth or
+fifth after rst_core_n rises.
 
 ``rst_dig_n`` clears the capture registers, the sample index and the FIFO write
 side. While the digitizer side is in reset the core side keeps its FIFO read
@@ -203,9 +205,9 @@ The digitizer side numbers its clock cycles. The reset synchronizer releases
 the capture logic on the second rising edge of clk_dig after rst_dig_n rises,
 and the sample taken on the third rising edge is sample 0. Every later edge
 takes the next index, whether or not the sample is kept, so the numbering
-follows the digitizer clock alone. Sample ``i`` belongs to hop ``i >> 5`` (a
-hop is N/2 = 32 samples), and is the first sample of its hop when
-``i mod 32 = 0``. The FIFO word is 54 bits:
+follows the digitizer clock alone. Sample ``i`` belongs to hop
+``i >> log2(N/2)`` (a hop is N/2 samples, 32 at N = 64), and is the first
+sample of its hop when ``i mod N/2 = 0``. The FIFO word is 54 bits:
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +221,7 @@ hop is N/2 = 32 samples), and is the first sample of its hop when
    * - 36
      - first sample of a hop
    * - 52:37
-     - hop number ``(i >> 5) mod 2^16``
+     - hop number ``(i >> log2(N/2)) mod 2^16``
    * - 53
      - one or more samples were dropped since the previous word (overflow)
 
@@ -295,8 +297,12 @@ Words arrive once per word time (five cycles) within the specified clock
 rates. A digitizer clock far above 16 MHz could deliver words every other
 cycle and overwrite a running frame, so the block is specified only for
 clk_dig up to clk_core/5 plus 1%. At exact 5:1 rates the lag never grows and no hop is
-skipped. With clk_dig 50 ppm fast against clk_core/5 a hop is skipped about
-once in 15,000 frames.
+skipped, except around a digitizer reset.
+A hop cut short by a digitizer reset ends with its last word before the
+reset. The frames that contain it are started or skipped by the usual rule
+(at most two, counted in FRAME_COUNT or SKIP_COUNT) and are never clean. With clk_dig 50 ppm fast against
+clk_core/5 the lag grows by N/2 x 50e-6 words a frame, and a hop is skipped
+about once in 5,600 frames (6,250 at N = 32).
 
 Window and packing
 ~~~~~~~~~~~~~~~~~~
@@ -517,12 +523,14 @@ Configuration generations
 The host writes delays, slopes and the integration length to shadow registers
 and commits them. The commit crosses to clk_core as one bundle and waits in
 the core's pending slot. It takes effect at the first popped sample that starts
-a hop and is at least two hops after the previous change of generation
+a hop and is at least two hops after the previous change of generation,
+counting hop starts as the core pops them, across a digitizer reset too
 (after a core reset the first change may come at any hop start). From
 that sample on, the lines read at the new delays and the 2-bit generation
 counter advances. The new slopes are written into entry ``generation`` of a
 four-entry slope table, and the new integration length is used from the next
-integration start.
+integration start. An integration that starts with the last frame before the
+change (frame h-2 for a change at hop h) may use either length.
 
 A frame carries the generation of its hops through the pipeline, and the
 rotator reads the slope table entry of that generation. At most one
@@ -543,14 +551,19 @@ event while ENABLE is 1, no integration is running, and no frame of an earlier
 integration is still in flight. The integration then starts with the first
 clean frame that the scheduler starts after the cycle of the tick event. A
 tick in the same cycle as a frame start arms for the next frame. Later ticks
-are ignored until the block stops integrating.
+are ignored until the block stops integrating. After a core reset a tick
+counts once the core sees ENABLE again, when its rise is sampled on the fourth
+or fifth clk_core edge after rst_core_n rises or later. A tick held high
+through a core reset gives no event.
 
 An integration takes INT_LENGTH clean frames (0 counts as 1). The next
 integration starts with the next clean frame, so integrations follow back to
 back without a tick. Integration n writes accumulator half ``n mod 2`` after a
 reset, and each later integration writes the other half from its
 predecessor. Its first frame writes its products with ``clear``. Frames that
-are not clean while integrating are counted in DISCARD_COUNT.
+are not clean while integrating are counted in DISCARD_COUNT, from the first
+frame of an integration until the block stops, also between back-to-back
+integrations.
 
 An integration is complete when the last accumulator write of its last frame
 has landed. Then, in this order within one cycle: the completed half becomes
@@ -567,7 +580,10 @@ every line has been rewritten and the window buffers hold filled hops. An
 integration whose last frame was already started when the abort came is not
 aborted and completes normally. The aborted integration's products stay in
 the half that the host does not read, and the next integration overwrites it.
-After an abort the block waits for a new tick, as after ENABLE is set.
+After an abort the block waits for a new tick, as after ENABLE is set. A
+digitizer reset or a FIFO overflow also disarms an armed integration and ends
+back-to-back integrations, without ABORTED. The block then waits for a new
+tick.
 
 Frame tag
 ~~~~~~~~~

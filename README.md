@@ -178,11 +178,8 @@ seventh full run was that attempt, for `79e59eb`, and stopped in its ECO
 - Found by reading and not tested: a FIFO overflow that drops a hop's first
   sample lets the next hop's words fill that slot, which then counts as
   complete, and a tick in that window could start an integration on the
-  shifted frame (only with clk_dig beyond its specified range). A tick in the
-  first clk_core cycles after a core reset looks likely to be ignored while
-  the ENABLE synchronizer restarts; the specification does not say when ticks
-  are taken again. The bench demands ERROR for a core access whose address
-  phase starts in the very instant the core reset falls, which is stricter
+  shifted frame (only with clk_dig beyond its specified range). The bench
+  demands ERROR for a core access whose address phase starts in the very instant the core reset falls, which is stricter
   than the host side's two to three edges of delay.
 - Synthesis merges the cross multiplier's operand selects across lanes
   (opt_merge) and keeps a product_sum register whose input is always 1. A
