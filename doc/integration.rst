@@ -158,20 +158,16 @@ Clocks
    * - Clock
      - Frequency
      - Logic
-     - Mean arrival at the registers, ss / tt / ff (ns)
    * - clk_core
      - 80 MHz (12.5 ns), and 20 MHz (50 ns) in scan test
      - FIFO read side to the accumulators, integration control, core side of
        the host bridge
-     - 8.164 / 4.566 / 3.036 (shift 8.193 / 4.580 / 3.044)
    * - clk_dig
-     - 16 MHz (62.5 ns)
+     - 16 MHz (62.5 ns), never faster than clk_core/5 plus 1%
      - sample capture, FIFO write side
-     - 4.019 / 2.206 / 1.451
    * - clk_fab
      - 50 MHz (20 ns)
      - AHB slave, register file, fabric side of the host bridge
-     - 4.139 / 2.266 / 1.502
 
 The three clocks are asynchronous to each other, and the chip may run them
 from unrelated sources. Every crossing goes through two-stage synchronizers,
@@ -187,11 +183,14 @@ SKIP_COUNT.
 
 The block is timed with 375 ps of setup and 50 ps of hold uncertainty on every
 clock, 5% early and late derates on cells and wires, and 10% on the SRAM
-macros. The arrival column is the insertion delay from the clock pin to the
-block's registers in the rebuild of ``51dcd55``. The chip should reach each
-clock pin that much earlier than its own registers, so that both sides of a
-port path see about the same edge (see Port timing). Across all clk_core
-registers the arrival spreads from 7.237 to 9.362 ns at ss in the same run.
+macros. Take the block's clock insertion delay from the hand-off views of
+the release, not from these notes. The Liberty model of each corner times
+every port from the block's clock pins, so its arcs already contain the tree,
+and ``make clock-report`` prints each clock's mean, earliest and latest
+arrival at the registers of the final database, by mode and corner, into
+``build/correlator/reports/``. The chip should reach each clock pin that much
+earlier than its own registers, so that both sides of a port path see about
+the same edge (see Port timing).
 
 Two clock muxes select the tree clocks: ``u_clk_dig_mux/u_cell`` and
 ``u_clk_fab_mux/u_cell`` (sky130_fd_sc_hd__mux2_2). Input A0 takes clk_dig or
@@ -265,9 +264,9 @@ from the mean clock arrival at the block's registers, not from the clock pin.
 The constraints refer each delay to the register whose clock arrives closest
 to that mean. For example, the 10 ns input delay of the AHB inputs means that
 they must be settled 10 ns after the clk_fab edge reaches the block's
-registers, which at ss is 4.139 ns after the edge enters the clk_fab pin. The
-slack columns are the worst of each group in the functional mode of the
-rebuild of ``51dcd55`` with extracted parasitics.
+registers, which is the clk_fab insertion delay after the edge enters the
+clk_fab pin. The slack of each group is in the timing reports of the sign-off
+run that made the release's views.
 
 .. list-table::
    :header-rows: 1
@@ -275,48 +274,31 @@ rebuild of ``51dcd55`` with extracted parasitics.
    * - Ports
      - Clock
      - Budget, max / min (ns)
-     - Worst setup slack at ss (ns)
-     - Worst hold slack at ff (ns)
    * - dig_data, dig_valid
      - clk_dig
      - input 25.0 / 0
-     - 32.750
-     - 0.609
    * - ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata,
        ahb_hready
      - clk_fab
      - input 10.0 / 0
-     - 3.548
-     - 0.405
    * - ahb_hresetn
      - clk_fab
      - input 10.0 / 0
-     - 4.034 (recovery)
-     - 0.589 (removal)
    * - ahb_hreadyout, ahb_hresp, ahb_hrdata, irq_done
      - clk_fab
      - output 9.0 / 0
-     - 0.761
-     - 0.384
    * - tick
      - clk_core
      - input 5.6 / 0
-     - 3.068
-     - 0.339
    * - scan_in, scan_out (functional mode)
      - clk_core
      - input and output 2.5 / 0
-     - 5.944 and 6.556
-     - 0.046 and 0.520
    * - rst_core_n, rst_dig_n
      - none
      - 12.5 ns from the port to the reset synchronizers, no hold check
-     - 9.449 (rst_dig_n, recovery)
-     -
 
-The AHB output path (ahb_hrdata[1] from the slave's address register) is the
-tightest setup path of the whole block at ss, at +0.761 ns. The budgets assume
-a sky130_fd_sc_hd__buf_2 driving each input and a 20 fF load on each output.
+The budgets assume a sky130_fd_sc_hd__buf_2 driving each input and a 20 fF
+load on each output.
 In shift and capture the tester drives and samples every port on the test clock
 at 20% of its period (10 ns in and out).
 
