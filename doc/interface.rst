@@ -266,7 +266,9 @@ bits when it takes the bundle; the configuration is then sent too but only
 applies if bit 0 is also set. COMMIT reads 1 until the core has taken the
 bundle into its pending slot, which happens as soon as the slot is free. The
 bundle then applies at the first hop start that is at least two hops after the
-previous generation change (at most about two hops later, 4 us at 16 MHz). Because the shadow
+previous generation change (at most about two hops later, 4 us at 16 MHz).
+While the digitizer side is in reset it applies once two hop times (5N
+clk_core cycles) have passed since that change. Because the shadow
 registers are the bundle's source, a write to any of them while COMMIT reads 1
 waits (ahb_hreadyout low) until the core has taken the bundle, and then takes
 effect. A write with bit 1 alone needs no pending slot: the core takes it, and

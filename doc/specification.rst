@@ -530,7 +530,10 @@ that sample on, the lines read at the new delays and the 2-bit generation
 counter advances. The new slopes are written into entry ``generation`` of a
 four-entry slope table, and the new integration length is used from the next
 integration start. An integration that starts with the last frame before the
-change (frame h-2 for a change at hop h) may use either length.
+change (frame h-2 for a change at hop h) may use either length. While the core
+sees the digitizer side in reset no hop starts, so a pending bundle takes
+effect once 5N clk_core cycles (two hops) have passed since the previous
+change.
 
 A frame carries the generation of its hops through the pipeline, and the
 rotator reads the slope table entry of that generation. At most one

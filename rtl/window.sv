@@ -4,7 +4,8 @@
 // the delay lines, while its hop fields wait beside the lines and rejoin the
 // delayed word four cycles later. A committed configuration waits in the
 // pending slot and applies from a first-of-hop word at least two hops after
-// the previous change. Frames are read from the window buffer, and every
+// the previous change, or two hop times after it while the digitizer is in
+// reset. Frames are read from the window buffer, and every
 // sample pair is weighted and presented to the FFT.
 module window #(
   parameter int FFT_POINTS = 64
@@ -98,10 +99,11 @@ module window #(
   logic        pending_clock;
   logic        switch_allowed;
   logic        switch_generation;
+  logic        reset_switch;
 
   assign take_commit = config_valid && config_commit && !pending_full;
   assign config_taken = take_commit || (config_valid && !config_commit);
-  assign switch_generation = read_pop && word_first && switch_allowed && pending_full;
+  assign switch_generation = pending_full && ((read_pop && word_first && switch_allowed) || reset_switch);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,8 +132,33 @@ module window #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       switch_allowed <= 1'b1;
+    end else if (switch_generation) begin
+      switch_allowed <= 1'b0;
     end else if (read_pop && word_first) begin
-      switch_allowed <= !switch_generation;
+      switch_allowed <= 1'b1;
+    end
+  end
+
+  // With the digitizer in reset no hop starts, so a pending bundle applies
+  // once two hop times (5N cycles) have passed since the previous change.
+  // This keeps the slope entries of frames still in the pipeline, as the two
+  // hops do in operation.
+  localparam int SPACING = 5 * FFT_POINTS;
+  localparam int SPACING_BITS = $clog2(SPACING + 1);
+
+  logic [SPACING_BITS-1:0] spacing_count;
+  logic                    spacing_done;
+
+  assign spacing_done = spacing_count == SPACING_BITS'(SPACING);
+  assign reset_switch = dig_in_reset && spacing_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spacing_count <= SPACING_BITS'(SPACING);
+    end else if (switch_generation) begin
+      spacing_count <= '0;
+    end else if (!spacing_done) begin
+      spacing_count <= spacing_count + 1'b1;
     end
   end
 

@@ -161,6 +161,7 @@ def reference(stimulus):
     presented = None
     pending = None
     switch_allowed = True
+    last_switch = None
     generation = 0
     delays = (0, 0, 0, 0)
     fill = 0
@@ -196,10 +197,21 @@ def reference(stimulus):
                             packed_slopes, length)
                 presented = None
         pop = bool(fifo) and not popped_last and not dig_reset
+        # In a digitizer reset a bundle applies two hop times after the previous change
+        spaced = last_switch is None or cycle > last_switch + 5 * points
+        if dig_reset and spaced and pending is not None:
+            generation = (generation + 1) % 4
+            delays, slopes, length = pending
+            pending = None
+            length_changes.append((cycle + 1, length))
+            expected["slopes"].append((cycle + 1, generation, slopes))
+            switch_allowed = False
+            last_switch = cycle
         if pop:
             word = fifo.popleft()
             switch = word.first and switch_allowed and pending is not None
             if switch:
+                last_switch = cycle
                 generation = (generation + 1) % 4
                 delays, slopes, length = pending
                 pending = None
@@ -558,11 +570,32 @@ def case_restart(points=64):
     return stimulus
 
 
+def case_stopped(points=64):
+    """The digitizer held in reset while a frame runs, with three commits during the reset."""
+    stimulus = Stimulus(points, seed=5)
+    hop = points // 2
+    stimulus.config(10, length=1)
+    end = stimulus.stream(20, FILL_SAMPLES + 8 * hop + 12, 5)
+    stimulus.enable(30, 1)
+    stimulus.tick(20 + 5 * FILL_SAMPLES)
+    held = 5 * 40 * hop
+    stimulus.dig_reset(end + 3, held)
+    for n in range(3):
+        stimulus.config(end + 100 * (n + 1), delays=(n + 1, 2, 3, 4), slopes=(n, 1, 2, 3), length=1)
+    restart = end + held + 40
+    stimulus.stream(restart, FILL_SAMPLES + 6 * hop, 5)
+    stimulus.tick(restart + 5 * (FILL_SAMPLES + hop))
+    stimulus.finish()
+    return stimulus
+
+
 CASES = {
     "nominal_64": lambda: case_nominal(64),
     "switching_64": lambda: case_switching(64),
     "fast_64": lambda: case_fast(64),
     "restart_64": lambda: case_restart(64),
+    "stopped_64": lambda: case_stopped(64),
+    "stopped_32": lambda: case_stopped(32),
     "nominal_32": lambda: case_nominal(32, lengths=(2, 0, 2)),
     "fast_32": lambda: case_fast(32, period=fractions.Fraction(49, 10), frames=140),
 }
