@@ -317,7 +317,9 @@ When requests meet
      - the sample is dropped, FIFO_OVERFLOW is set, the integration in
        progress is aborted and the fill restarts
    * - a digitizer reset during an integration
-     - the integration is aborted and the fill restarts
+     - the integration is aborted and the fill restarts, unless its last frame
+       has already started, in which case it completes with its usual latency
+       also while the digitizer stays in reset
    * - an access that needs the core during a core reset
      - ERROR (see the AHB table)
    * - a register access during a digitizer reset

@@ -304,6 +304,13 @@ reset. The frames that contain it are started or skipped by the usual rule
 clk_core/5 the lag grows by N/2 x 50e-6 words a frame, and a hop is skipped
 about once in 5,600 frames (6,250 at N = 32).
 
+While the core sees the digitizer side in reset and no frame is ready, the
+scheduler runs one empty frame after the last started frame. Every word of it
+is missing, so the FFT gets zeros, and it pushes the last frame out of the FFT
+so that its integration completes while the digitizer is stopped. The empty
+frame is not clean, its tag is never accumulated, and FRAME_COUNT does not
+count it. A frame that becomes ready while it runs waits as behind any frame.
+
 Window and packing
 ~~~~~~~~~~~~~~~~~~
 
@@ -334,7 +341,8 @@ without loss when the input is idle. Its output leaves in bit-reversed order:
 output position p of a block (0 to N-1) holds bin ``bitrev(p)`` over log2(N)
 bits. The output of a block is complete when the first N-1 samples of the
 next block, plus the pipeline's own stages, have been presented. The frames
-follow back to back, so this is never a wait in operation.
+follow back to back, so this is never a wait in operation, and when the
+digitizer stops the scheduler's empty frame pushes out the last one.
 
 The arithmetic is defined on a block of N values ``v[0..N-1]`` (12-bit input)
 as follows, and the hardware must give exactly these values:

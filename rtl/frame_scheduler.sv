@@ -5,7 +5,8 @@
 // written and the previous frame has ended, unless the writer is already more
 // than LAG_LIMIT words into the following hop, in which case it is skipped. A
 // running frame presents pair (0,1) and then pair (2,3), one word on four of
-// every five cycles.
+// every five cycles. While the digitizer is in reset an empty frame follows
+// the last started one, to push it out of the FFT.
 module frame_scheduler #(
   parameter int FFT_POINTS = 64
 ) (
@@ -18,6 +19,7 @@ module frame_scheduler #(
   input  logic [15:0]                         word_hop,
   input  logic [1:0]                          word_generation,
   input  logic                                word_filled,
+  input  logic                                dig_in_reset,
 
   output logic                                buffer_write,
   output logic [1:0]                          buffer_write_slot,
@@ -157,6 +159,25 @@ module frame_scheduler #(
   assign skip = deciding && frame_ready && lag_exceeded;
   assign consumed = start || skip;
 
+  // The FFT gives out a frame only while the next one goes in, so with the
+  // digitizer in reset we run one frame of missing words (zero after the
+  // window) behind the last started frame. It is not counted, and its tag is
+  // never accumulated because it is not clean.
+  logic                  holding;
+  logic                  flush;
+
+  assign flush = deciding && !frame_ready && holding && dig_in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding <= 1'b0;
+    end else if (start) begin
+      holding <= 1'b1;
+    end else if (flush) begin
+      holding <= 1'b0;
+    end
+  end
+
   assign second_slot = next_slot(base_slot);
   assign clean = slot_complete[base_slot] && slot_complete[second_slot]
               && slot_filled[base_slot] && slot_filled[second_slot]
@@ -179,7 +200,7 @@ module frame_scheduler #(
 
   clock_gate u_start_gate (
     .clk(clk),
-    .enable(start),
+    .enable(start || flush),
     .test_enable(test_enable),
     .gated_clk(start_clock)
   );
@@ -188,7 +209,7 @@ module frame_scheduler #(
     if (!rst_n) begin
       frame_start <= 1'b0;
     end else begin
-      frame_start <= start;
+      frame_start <= start || flush;
     end
   end
 
@@ -199,10 +220,12 @@ module frame_scheduler #(
       frame_first_hop <= '0;
       status_filled <= 1'b0;
     end else begin
-      frame_clean <= clean;
-      frame_generation <= slot_generation[base_slot];
-      frame_first_hop <= slot_hop[base_slot];
-      status_filled <= slot_filled[base_slot] && slot_filled[second_slot];
+      frame_clean <= start && clean;
+      if (start) begin
+        frame_generation <= slot_generation[base_slot];
+        frame_first_hop <= slot_hop[base_slot];
+        status_filled <= slot_filled[base_slot] && slot_filled[second_slot];
+      end
     end
   end
 
@@ -227,11 +250,11 @@ module frame_scheduler #(
       pair <= 1'b0;
       group <= '0;
       phase <= '0;
-    end else if (start) begin
+    end else if (start || flush) begin
       running <= 1'b1;
       frame_slot <= base_slot;
-      first_length <= slot_count[base_slot];
-      second_length <= slot_count[second_slot];
+      first_length <= start ? slot_count[base_slot] : '0;
+      second_length <= start ? slot_count[second_slot] : '0;
       pair <= 1'b0;
       group <= '0;
       phase <= '0;

@@ -391,6 +391,7 @@ module window #(
     .word_hop(delayed_fields[15:0]),
     .word_generation(delayed_fields[17:16]),
     .word_filled(delayed_fields[18]),
+    .dig_in_reset(dig_in_reset),
     .buffer_write(buffer_write),
     .buffer_write_slot(buffer_write_slot),
     .buffer_write_index(buffer_write_index),

@@ -265,11 +265,38 @@ def reference(stimulus):
     for hop in hops:
         hop["complete"] = hop["first"] and len(hop["words"]) == hop_words
 
-    # Scheduler
+    # Scheduler. While the digitizer is in reset and no frame is ready, an
+    # empty frame follows the last started one to push it out of the FFT.
+    resets = []
+    for cycle in sorted(events):
+        for kind, values in events[cycle]:
+            if kind == "dig_reset" and values[0]:
+                resets.append([cycle, end + 1])
+            elif kind == "dig_reset" and resets:
+                resets[-1][1] = cycle
+
+    def first_reset_cycle(low, high):
+        for on, off in resets:
+            cycle = max(on, low)
+            if cycle < min(off, high):
+                return cycle
+        return None
+
     frames = []
     skips = []
     index = 0
     free = 1
+    holding = False
+
+    def flush(low, high):
+        cycle = first_reset_cycle(low, min(high, end))
+        if cycle is None:
+            return None
+        empty = dict(words=[])
+        frames.append(dict(start=cycle + 1, first=empty, second=empty, clean=False, empty=True,
+                           generation=frames[-1]["generation"], hop=frames[-1]["hop"], filled=False))
+        return cycle + frame_cycles
+
     while index + 1 < len(hops):
         candidates = []
         if len(hops[index + 1]["times"]) == hop_words:
@@ -278,6 +305,12 @@ def reference(stimulus):
             candidates.append(hops[index + 2]["times"][0])
         if not candidates:
             break
+        if holding:
+            flushed = flush(free, min(candidates))
+            if flushed is not None:
+                free = flushed
+                holding = False
+                continue
         decide = max(min(candidates), free)
         if decide >= end:
             break
@@ -292,11 +325,14 @@ def reference(stimulus):
             first, second = hops[index], hops[index + 1]
             clean = (first["complete"] and second["complete"] and first["filled"] and second["filled"]
                      and first["generation"] == second["generation"])
-            frames.append(dict(start=decide + 1, first=first, second=second, clean=clean,
+            frames.append(dict(start=decide + 1, first=first, second=second, clean=clean, empty=False,
                                generation=first["generation"], hop=first["hop"],
                                filled=first["filled"] and second["filled"]))
             free = decide + frame_cycles
+            holding = True
         index += 1
+    if holding:
+        flush(free, end)
     frames = [f for f in frames if f["start"] + frame_cycles + START_TO_SAMPLE < end]
 
     for frame in frames:
@@ -388,12 +424,13 @@ def reference(stimulus):
     # Final status
     status = expected["status"]
     status.append(("skip_count", min(sum(1 for c in skips if c > final_clear), 0xFFFF)))
-    status.append(("frame_count", sum(1 for f in frames if f["start"] - 1 > final_clear)))
+    started = [f for f in frames if not f["empty"]]
+    status.append(("frame_count", sum(1 for f in started if f["start"] - 1 > final_clear)))
     for t in range(4):
         count = sum(1 for p in pops if p["word"].blank[t] and p["cycle"] + 1 > final_clear)
         status.append((f"blank_count{t}", count))
     status.append(("fifo_overflow", int(any(p >= final_clear for p in overflow_pops))))
-    status.append(("filled", int(frames[-1]["filled"]) if frames else 0))
+    status.append(("filled", int(started[-1]["filled"]) if started else 0))
     status.append(("discard_count", discards))
     status.append(("done_count", done_count))
     status.append(("aborted", int(aborted)))
