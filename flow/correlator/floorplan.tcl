@@ -148,7 +148,10 @@ foreach row [$block getRows] {
 }
 
 # Taps, with rows cut around the macros
-tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x 2 -halo_width_y 2
+# The vertical halo keeps taps out of the gcell row that straddles the SRAM tops. Taps there left
+# that row overflowed in global routing, which pushed a clock root net into a detour.
+tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x 2 \
+  -halo_width_y [expr {$sram_top_grid - $sram_top_offset}]
 
 # Soft blockages in the channels between macros of a row
 # The placer otherwise fills these channels, and the routes from the macro pins then overflow at their mouths.
