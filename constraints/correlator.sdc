@@ -47,7 +47,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_*]
 
 # Electrical limits
-# The SRAM address and mask pins keep this limit in place of their 0.04 ns Liberty limit, which no cell meets at ss.
 set_max_transition 0.75 [current_design]
 
 # Boundary

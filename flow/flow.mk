@@ -8,7 +8,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SKY130_RTL_FILES ?= $(RTL_FILES) $(sort $(wildcard rtl/kit/sky130/*.sv))
 IHP_RTL_FILES ?= $(RTL_FILES) $(sort $(wildcard rtl/kit/ihp/*.sv))
 SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
-SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/views/$(master)_TT_1p8V_25C.lib)
+SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(master)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/views/$(master).lef)
 SRAM_GATE_AREA := 0.06
 
@@ -48,12 +48,6 @@ build/$(BLOCK)_ihp/1_synth.v: synth/correlator.tcl $(IHP_RTL_FILES)
 	KIT=ihp RTL_FILES="$(IHP_RTL_FILES)" FFT_POINTS=$(FFT_POINTS) SYNTH_PERIOD_PS=12500 \
 	  SYNTH_OUTPUT=$@ SYNTH_REPORTS=build/$(BLOCK)_ihp/reports/synth \
 	  $(YOSYS) synth/correlator.tcl > build/$(BLOCK)_ihp/logs/1_synth.log 2>&1
-
-# SRAM views without the 0.04 ns pin transition limit that no cell meets at ss
-$(BUILD_DIR)/views/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
-	mkdir -p $(@D)
-	sed -E '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@
-	! grep -q 'max_transition *: *0.04' $@
 
 # SRAM abstracts with a gate area on every input, so that antenna repair sees the macro pins
 $(BUILD_DIR)/views/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef flow/sram_antenna_lef.tcl

@@ -43,12 +43,6 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
-# The SRAM address and mask pins carry a 0.04 ns transition limit that no sky130hd cell meets at
-# ss (buf_16 gives 41 to 53 ps). They are held to the SDC's limit, which a buffer beside the pin meets.
-[[timing.macro_pin]]
-name = ["*/u_macro/addr0", "*/u_macro/addr1", "*/u_macro/wmask0"]
-reason = "the macro Liberty's 0.04 ns limit is below every kit driver at ss; held to the SDC's 0.75 ns"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

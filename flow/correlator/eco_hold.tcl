@@ -865,7 +865,8 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    # The SRAM pin drivers' nets are dont_touch and stay as placed
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || [$net isDoNotTouch]} continue
     if {[$net getSigType] eq "SIGNAL"} {
       dict set slew_nets $net 1
       if {[dict exists $::antenna_slew_pins $name]} {

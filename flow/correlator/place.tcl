@@ -94,6 +94,96 @@ split_high_fanout_nets $fanout_threshold $fanout_buffer $fanout_bin
 global_connect
 global_placement -incremental -timing_driven -density $place_density
 gather_port_gates $port_gate_max_sinks $port_tap_reach $report_dir/3_place_port_gates.rpt
+
+# SRAM address and mask drivers
+# Every such pin that logic drives gets its own chain of sram_pin_stages, set in the rows just
+# outside the macro edge that holds the pin, last stage nearest. The last two stages and every net
+# after the first are dont_touch, so that no repair resizes, removes or buffers them. The first
+# stage stays free, because the resizer stops (RSZ-3006) when it must buffer in front of a
+# dont_touch load. Pins tied to a constant keep their tie cell.
+set block [ord::get_db_block]
+set record [open $report_dir/3_place_sram_pins.rpt w]
+set chains 0
+set tied 0
+set held_stages {}
+set held_nets {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![regexp $sram_pin_pattern $pin_name]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "[$macro getName]/$pin_name is unconnected"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $tie_master} {
+      puts $record "[$macro getName]/$pin_name tied"
+      incr tied
+      continue
+    }
+
+    # Side of the macro that holds the pin
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distances [list [expr {$pin_x - [$box xMin]}] left [expr {[$box xMax] - $pin_x}] right \
+                        [expr {$pin_y - [$box yMin]}] bottom [expr {[$box yMax] - $pin_y}] top]
+    set side [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+
+    # Chain from the logic's net to the pin
+    $iterm disconnect
+    set input $net
+    set stages {}
+    foreach master_name $sram_pin_stages stage {buffer inverter driver} {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] sram_pin_${stage}_$chains]
+      set output [odb::dbNet_create $block sram_pin_${stage}_net_$chains]
+      [$inst findITerm A] connect $input
+      [$inst getFirstOutput] connect $output
+      lappend stages $inst
+      set input $output
+    }
+    $iterm connect $input
+    lappend held_stages {*}[lrange $stages 1 end]
+    foreach inst $stages {
+      lappend held_nets [[$inst getFirstOutput] getNet]
+    }
+
+    # Positions outward from the pin, last stage first; the legalizer takes them into rows
+    set row_height [[[lindex $stages 0] getMaster] getHeight]
+    set x $pin_x
+    set y $pin_y
+    switch $side {
+      left   { set x [$box xMin] }
+      right  { set x [$box xMax] }
+      bottom { set y [$box yMin] }
+      top    { set y [$box yMax] }
+    }
+    foreach inst [lreverse $stages] {
+      set width [[$inst getMaster] getWidth]
+      switch $side {
+        left   { set x [expr {$x - $width}]; $inst setLocation $x [expr {$pin_y - $row_height / 2}] }
+        right  { $inst setLocation $x [expr {$pin_y - $row_height / 2}]; set x [expr {$x + $width}] }
+        bottom { set y [expr {$y - $row_height}]; $inst setLocation [expr {$pin_x - $width / 2}] $y }
+        top    { $inst setLocation [expr {$pin_x - $width / 2}] $y; set y [expr {$y + $row_height}] }
+      }
+      $inst setPlacementStatus PLACED
+    }
+    puts $record [format "%s/%s %s %s (%.2f, %.2f) um" [$macro getName] $pin_name $side \
+      [[lindex $stages end] getName] [microns $pin_x] [microns $pin_y]]
+    incr chains
+  }
+}
+puts $record "$chains pins driven, $tied tied"
+close $record
+puts "SRAM pin drivers: $chains pins driven, $tied tied"
+# global_connect skips dont_touch cells, so the supplies are joined first
+global_connect
+foreach inst $held_stages {
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # Ports buffered, then slew, capacitance and fanout repaired

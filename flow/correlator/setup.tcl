@@ -15,7 +15,7 @@ set macro_lefs {}
 set macro_libs {}
 foreach master $sram_masters {
   lappend macro_lefs $build_dir/views/$master.lef
-  lappend macro_libs $build_dir/views/${master}_TT_1p8V_25C.lib
+  lappend macro_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
 }
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 # Hold is repaired at the typical corner too: the first full pass missed it there at 19 endpoints
@@ -98,6 +98,12 @@ set fanout_buffer sky130_fd_sc_hd__buf_4
 set fanout_bin 100.0
 set slew_limit 0.75
 set stray_slew_bin 120.0
+# SRAM address and mask pins take a buffer and two inverters beside the pin. The macro allows
+# 0.04 ns there, measured from 10 to 90%, and the timer reads a cell's 20 to 80% edge as 4/3 of
+# it at the pin. No single cell then comes near at ss (buf_12 61 ps), and a clkinv_16 fed by a
+# sharp edge gives about 38 ps with a 2 fF wire.
+set sram_pin_pattern {^(addr0|addr1|wmask0)\[}
+set sram_pin_stages {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkinv_16}
 
 # Clock trees
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16

@@ -135,6 +135,8 @@ if {[llength $pins]} {
     if {$net eq "NULL"} {
       fail "no net on $name"
     }
+    # The SRAM pin drivers' nets are dont_touch and stay as placed
+    if {[$net isDoNotTouch]} continue
     dict set slew_nets $net 1
   }
   remove_fillers
