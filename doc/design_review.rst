@@ -77,13 +77,14 @@ run (``+test=NAME``) or flow run that covers each one.
      - ``blanked``
    * - R8
      - The bank's port 1 address is split over three edges, and the 40 ps
-       transition limit on address, mask and control pins is beyond any
+       transition limit on the address and mask pins is beyond any single
        driver at the slow corner.
      - medium
-     - Pin registers per pin group inside the wrapper. The flow uses a
-       run-time copy of the macro Liberty without that limit, the SDC sets a
-       transition limit that a buffer beside the pin meets, and the sign-off
-       configuration lists the pins under ``[[timing.macro_pin]]``.
+     - Pin registers per pin group inside the wrapper. Placement drives each
+       address pin from a buffer and two inverters beside the pin, which give
+       at most 39.6 ps at ss on the placed block. The mask pins are tied.
+       Flow and sign-off read the macro Liberty with its limit, and no pin is
+       waived.
      - placed-timing run, sign-off electrical check
    * - R9
      - A delay line flush with the core edge leaves its west-edge pins with no

@@ -121,10 +121,11 @@ Crossings between the functional clocks are bounded by one core period with
 In func the test-clock input of each clock multiplexer is disabled, because
 the timer's clock network does not follow the case analysis on its select.
 Derates are 5% early and late on cells and nets, and 10% on the SRAM macros,
-whose Liberty is typical-only. The SRAM address, mask and control pins carry a
-0.04 ns transition limit in that Liberty, which no cell meets at the slow
-corner. The flow therefore reads a run-time copy without it, and the SDC sets
-a 0.75 ns design limit.
+whose Liberty is typical-only. The SDC sets a 0.75 ns transition limit for the
+design. The SRAM Liberty adds a 0.04 ns limit on the address and mask pins
+(addr0, addr1, wmask0), which is also the top of the input slew range that its
+tables cover. The control, clock and data pins only get the library's default
+of 0.5 ns. The flow and sign-off both read the kit's view with these limits.
 
 
 Flow
@@ -174,6 +175,93 @@ stage reads the previous stage's database and writes its own under
 The floorplan check (``scripts/check_floorplan.tcl``) holds the placed
 database to the floorplan targets: utilization, outline ratio, keep-out, pin
 sides, macro orientation and spacing, and the signal layers.
+
+SRAM address drivers
+--------------------
+
+An SRAM address pin is a 6.9 fF load with the 0.04 ns limit given under
+Constraints. The SRAM Liberty measures slew from 10 to 90% and the cells from
+20 to 80%, so the timer reads a cell's edge as 4/3 of its own figure at the
+macro pin. With a 2 fF wire on top, no single cell of the kit comes near the
+limit at ss, while a clkinv_16 does once its own input edge is sharp. The
+figures below are from the kit's Liberty in OpenSTA, as read at the pin, for
+a 0.15 ns edge into the cell (the chain gives the same for any input edge up
+to 1.5 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - ss (ps)
+     - tt (ps)
+     - ff (ps)
+   * - buf_8
+     - 66.0
+     - 42.0
+     - 32.9
+   * - buf_12
+     - 61.5
+     - 39.5
+     - 31.1
+   * - buf_16
+     - 65.3
+     - 43.7
+     - 34.9
+   * - clkbuf_16
+     - 71.7
+     - 44.7
+     - 35.6
+   * - inv_16
+     - 64.7
+     - 55.9
+     - 47.9
+   * - clkinv_16
+     - 57.7
+     - 50.7
+     - 44.3
+   * - buf_8, inv_16, clkinv_16
+     - 37.5
+     - 25.3
+     - 20.2
+
+Placement therefore gives every address pin its own chain of buf_8, inv_16
+and clkinv_16 right after the timing-driven global placement. The chain is
+set in the rows just outside the macro edge that holds the pin, with the
+clkinv_16 nearest, and the legalizer takes it from there. The two inverters
+and every net after the buffer are dont_touch, so that repair and the ECOs
+leave them as placed, and repair_design never meets a pin limit it cannot
+reach (it stops with RSZ-0090 on one). The buffer itself stays free, because
+the resizer stops with RSZ-3006 when it must buffer a net in front of a
+dont_touch load. The mask pins are tied to 1, each by its own conb_1, and see
+no edge. ``3_place_sram_pins.rpt`` lists every pin with its side and chain.
+
+On the placed block, with estimated wires, the 176 driven pins read as
+follows. The worst is u_accumulator_bank3's addr1[4], one of four pins
+within 2 um on the macro's bottom edge, whose chains stack up in the rows
+below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst, no drivers (ns)
+     - Worst, with drivers (ns)
+     - Mean, with drivers (ns)
+   * - ss
+     - 0.744
+     - 0.0396
+     - 0.0373
+   * - tt
+     - 0.431
+     - 0.0265
+     - 0.0249
+   * - ff
+     - 0.296
+     - 0.0207
+     - 0.0194
+
+The margin at ss is under 1 ps on the worst pins, so the routed wires decide
+whether they pass. Sign-off measures them on the extracted layout.
 
 Clock trees
 -----------

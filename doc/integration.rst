@@ -455,10 +455,15 @@ The ten macros come from the kit's sky130_sram_macros library, placed in R0.
      - 479.78 x 397.5
 
 The kit gives these macros a Liberty view at TT 1.8 V 25 C only. The flow
-uses it at every corner, in a copy without the 0.04 ns transition limit on the
-address, mask and control pins, which no cell of the kit meets at ss. The
-constraints set 0.75 ns there instead. The LEF copy gives every macro input a
-gate area, so that antenna repair sees the pins. The block's GDS contains
+and sign-off use it unchanged at every corner. It limits the transition at
+the address and mask pins (addr0, addr1, wmask0) to 0.04 ns, the top of the
+input slew range that its tables cover, while the control, clock and data
+pins get the library's default of 0.5 ns. Each address pin is driven by its
+own clkinv_16 beside the pin (see the implementation notes, SRAM address
+drivers). On the placed block the worst of the 176 address pins reads
+0.0396 ns at ss, an estimate on placement wires, and the mask pins are tied.
+The LEF copy gives every macro input a gate area, so that antenna repair sees
+the pins. The block's GDS contains
 the kit's macro layouts. DRC and LVS do not look inside the macros, and LVS
 checks that each macro's layout equals the kit's GDS.
 
