@@ -124,8 +124,9 @@ Derates are 5% early and late on cells and nets, and 10% on the SRAM macros,
 whose Liberty is typical-only. The SDC sets a 0.75 ns transition limit for the
 design. The SRAM Liberty adds a 0.04 ns limit on the address and mask pins
 (addr0, addr1, wmask0), which is also the top of the input slew range that its
-tables cover. The control, clock and data pins only get the library's default
-of 0.5 ns. The flow and sign-off both read the kit's view with these limits.
+tables cover. The control, clock and data pins carry no limit of their own
+in the timer, so they are held to the design limit. The flow and sign-off
+both read the kit's view with these limits.
 
 
 Flow

@@ -457,8 +457,9 @@ The ten macros come from the kit's sky130_sram_macros library, placed in R0.
 The kit gives these macros a Liberty view at TT 1.8 V 25 C only. The flow
 and sign-off use it unchanged at every corner. It limits the transition at
 the address and mask pins (addr0, addr1, wmask0) to 0.04 ns, the top of the
-input slew range that its tables cover, while the control, clock and data
-pins get the library's default of 0.5 ns. Each address pin is driven by its
+input slew range that its tables cover. The control, clock and data pins
+carry no limit of their own, so the constraints hold them to the block's
+0.75 ns. Each address pin is driven by its
 own clkinv_16 beside the pin (see the implementation notes, SRAM address
 drivers). On the placed block the worst of the 176 address pins reads
 0.0396 ns at ss, an estimate on placement wires, and the mask pins are tied.
