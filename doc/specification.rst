@@ -260,7 +260,8 @@ Delayed words are written into a flip-flop window buffer of three hop slots,
 3 x 32 words of 4 x 8 bits (3,072 flip-flops at N = 64). Hops take the slots
 in turn, in the order they arrive (not by hop number, because 2^16 hop numbers
 are not a multiple of three). A word that carries the first-of-hop flag starts
-the next slot. A hop that received fewer than 32 words is marked incomplete,
+the next slot, unless a frame still has to read that slot (see Frames and the
+scheduler). A hop that received fewer than 32 words is marked incomplete,
 and its missing words read as 128, so an unclean frame is still
 deterministic.
 
@@ -293,16 +294,29 @@ for frame h+1. The bound keeps the oldest word of hop h in its slot until
 pair (2,3) has read it, with N/8 word times (40 cycles at N = 64) to spare.
 The writer reaches hop h+3 no sooner than N/2 - lag words after the frame
 starts, and pair (2,3) reads word 0 of hop h N/4 word times after the start.
+
 Words arrive once per word time (five cycles) within the specified clock
-rates. A digitizer clock far above 16 MHz could deliver words every other
-cycle and overwrite a running frame, so the block is specified only for
-clk_dig up to clk_core/5 plus 1%. At exact 5:1 rates the lag never grows and no hop is
-skipped, except around a digitizer reset.
-A hop cut short by a digitizer reset ends with its last word before the
-reset. The frames that contain it are started or skipped by the usual rule
-(at most two, counted in FRAME_COUNT or SKIP_COUNT) and are never clean. With clk_dig 50 ppm fast against
+rates. A digitizer clock far above 16 MHz would deliver hops faster than the
+frames can take them, so the block is specified only for clk_dig up to
+clk_core/5 plus 1%. At exact 5:1 rates the lag never grows and no hop is
+skipped, except around a digitizer reset. With clk_dig 50 ppm fast against
 clk_core/5 the lag grows by N/2 x 50e-6 words a frame, and a hop is skipped
 about once in 5,600 frames (6,250 at N = 32).
+
+The bound holds only while hop h+2 is whole. After a hop that ended short, at
+a digitizer reset or a FIFO overflow, the next first-of-hop word can arrive
+while the frame still needs the slot that it would open. The writer therefore
+drops that word and the rest of its hop if the slot holds the first hop of the
+frame being started or run and pair (2,3) has not yet read its word 0, or the
+second hop and pair (2,3) has not yet read word N/2. Once pair (2,3) has read
+word 0 of a slot it stays ahead of the writer, because it reads four words in
+five cycles and the writer writes at most one in two. A short hop comes only
+with a restart of the fill count, so the dropped hop would never have been in
+a clean frame, and it is not counted in SKIP_COUNT.
+
+A hop cut short by a digitizer reset ends with its last word before the
+reset. The frames that contain it are started or skipped by the usual rule
+(at most two, counted in FRAME_COUNT or SKIP_COUNT) and are never clean.
 
 While the core sees the digitizer side in reset and no frame is ready, the
 scheduler runs one empty frame after the last started frame. Every word of it

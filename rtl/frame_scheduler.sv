@@ -5,7 +5,8 @@
 // written and the previous frame has ended, unless the writer is already more
 // than LAG_LIMIT words into the following hop, in which case it is skipped. A
 // running frame presents pair (0,1) and then pair (2,3), one word on four of
-// every five cycles. While the digitizer is in reset an empty frame follows
+// every five cycles. A hop that would reopen a slot that the frame still has
+// to read is dropped. While the digitizer is in reset an empty frame follows
 // the last started one, to push it out of the FFT.
 module frame_scheduler #(
   parameter int FFT_POINTS = 64
@@ -68,21 +69,28 @@ module frame_scheduler #(
   // Writer
   logic [1:0]            writer_slot;
   logic                  writer_flagged;
+  logic                  writer_dropping;
   logic [COUNT_BITS-1:0] writer_count;
+  logic                  hop_start;
+  logic [1:0]            open_slot;
+  logic                  open_blocked;
   logic                  opening;
   logic [COUNT_BITS-1:0] target_index;
   logic                  first_of_slot;
   logic                  flagged;
 
   assign writer_count = slot_count[writer_slot];
-  assign opening = word_valid && word_first && (writer_count != '0);
+  assign hop_start = word_valid && word_first && (writer_count != '0);
+  assign open_slot = next_slot(writer_slot);
+  assign opening = hop_start && !open_blocked;
   assign target_index = opening ? '0 : writer_count;
   assign first_of_slot = (target_index == '0);
   assign flagged = first_of_slot ? word_first : writer_flagged;
 
-  // Words past the end of a hop that never saw the next flag are dropped
-  assign buffer_write = word_valid && (opening || writer_count != COUNT_BITS'(HOP));
-  assign buffer_write_slot = opening ? next_slot(writer_slot) : writer_slot;
+  // Words past the end of a hop that never saw the next flag are dropped, and
+  // so is every word of a hop whose slot could not be opened
+  assign buffer_write = word_valid && (opening || (!hop_start && !writer_dropping && writer_count != COUNT_BITS'(HOP)));
+  assign buffer_write_slot = opening ? open_slot : writer_slot;
   assign buffer_write_index = target_index[INDEX_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,6 +100,14 @@ module frame_scheduler #(
     end else if (buffer_write) begin
       writer_slot <= buffer_write_slot;
       writer_flagged <= flagged;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writer_dropping <= 1'b0;
+    end else if (hop_start) begin
+      writer_dropping <= open_blocked;
     end
   end
 
@@ -272,6 +288,21 @@ module frame_scheduler #(
       end
     end
   end
+
+  // Slots still to be read. The lag bound holds only while every hop is
+  // whole, and after a hop that ended short (digitizer reset, FIFO overflow)
+  // the next flag can arrive while pair (0,1) still runs. A slot may be
+  // reopened once pair (2,3) has read its word 0, because from there the
+  // reader takes four words in five cycles and the writer at most one in two.
+  logic [1:0] held_slot;
+  logic       first_held;
+  logic       second_held;
+
+  assign held_slot = start ? base_slot : frame_slot;
+  assign first_held = start || (running && !pair);
+  assign second_held = start || (running && !(pair && group[GROUP_BITS-1]));
+  assign open_blocked = (first_held && open_slot == held_slot)
+                     || (second_held && open_slot == next_slot(held_slot));
 
   // Read address
   logic                     address_valid;
