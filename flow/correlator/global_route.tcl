@@ -70,8 +70,19 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 global_connect
 detailed_placement
+# The router writes its congestion report only when overflow is left, so the total is taken from
+# its final congestion table, and a stale report of an earlier pass is removed first
+file delete $report_dir/5_1_grt_congestion.rpt
+utl::redirectStringBegin
 global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+set route_messages [utl::redirectStringEnd]
+puts -nonewline $route_messages
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $route_messages]
+if {![llength $totals]} {
+  fail "no final congestion table in the global route's messages"
+}
+set total_overflow [lindex $totals end]
 require_legal_placement 5_1_grt
 set macro_edge_rows {}
 set gcell [dbu $gcell_size]
@@ -80,9 +91,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_edge_rows [expr {[[$inst getBBox] yMax] / $gcell}] [expr {[[$inst getBBox] yMin] / $gcell}]
   }
 }
-set file [open $report_dir/5_1_grt_congestion.rpt]
-set congestion [read $file]
-close $file
+set congestion ""
+if {$total_overflow > 0} {
+  set file [open $report_dir/5_1_grt_congestion.rpt]
+  set congestion [read $file]
+  close $file
+}
 set edge_overflow 0
 set other_overflow 0
 set other_places {}
@@ -94,7 +108,10 @@ foreach {match overflow y} [regexp -all -inline {overflow:(\d+)\s+bbox = \([\d.]
     lappend other_places $y
   }
 }
-puts "Global route overflow: $edge_overflow at SRAM edges, $other_overflow elsewhere"
+puts "Global route overflow: $total_overflow, of it $edge_overflow at SRAM edges, $other_overflow elsewhere"
+if {$total_overflow > 0 && $edge_overflow + $other_overflow == 0} {
+  fail "the router left an overflow of $total_overflow, and its congestion report places none of it"
+}
 if {$other_overflow > $route_overflow_allowed} {
   fail "global route overflow of $other_overflow away from the SRAM edges, at y [lrange $other_places 0 9] um"
 }
