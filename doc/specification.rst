@@ -950,6 +950,30 @@ cycles.
        grid.
        After a core reset no done event appears while the lines fill, and the
        first completion reads DONE_COUNT 1.
+   * - A digitizer reset just after a frame starts
+     - reset_dig
+     - One-frame integrations run back to back on random samples (case
+       dig_stop). rst_dig_n is held low for 250 ns from 3, 4, 5 and 6 samples
+       into hop 43, after frame 41 has started, and the stream restarts at
+       sample 0 each time. The integration of frame 41 must complete without
+       ABORTED, DONE_COUNT must count every frame up to it once, and all 512
+       result words must equal the model's products of frame 41.
+   * - Two commits while the digitizer is in reset
+     - reset_dig
+     - With rst_dig_n held low, a bundle is committed and taken, a second
+       COMMIT follows with a write of DELAY0 right behind it. The DELAY0 write
+       must complete within 5 us of the second COMMIT's address phase (the
+       two-hop spacing of bundles plus the crossings) with rst_dig_n still
+       low, and COMMIT must then read 0. After the release the integrations
+       run two frames (first hops 32 and 34) at delay and slope 0, which the
+       second bundle set, and bins 0, 1 and 31 of the second match the model.
+   * - A digitizer stop after a frame has started
+     - reset_dig
+     - One-frame integrations as above, with rst_dig_n held low for 40 us
+       from 12 samples into hop 43. The integration of frame 41 must complete
+       within four hops of the end of hop 42 while rst_dig_n is still low,
+       with INT_FIRST_HOP 41, no ABORTED and all 512 words equal to the
+       model's. Ten hops after the release DONE_COUNT must not have moved.
 
 Logic that no port stimulus reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -385,6 +385,12 @@ class Device:
         if self.in_reset:
             return
         self.stop_integrating()
+        # No next frame follows to push the last one started through the FFT,
+        # so it lands a hop and its usual landing time after its start.
+        if self.previous_frame is not None:
+            self.schedule(max(self.now, self.previous_frame.start + HOP * UNITS_PER_EDGE
+                              + self.latency.landing), 4, self.land, self.previous_frame)
+            self.previous_frame = None
         self.restart_pending = True
         self.hops = {}
         self.drop_through = max(self.drop_through, edge)

@@ -463,8 +463,34 @@ def fifo_overflow():
                status=status_lines(0, [0, 0, 0, 0], 0))
 
 
+STOP_HOP = 43
+STOP_PHASE = 12
+STOP_LENGTH = 640
+
+
+def dig_stop():
+    # One-frame integrations back to back on random samples, and a digitizer
+    # stop 12 samples into hop 43, after frame 41 has started. The bench plays
+    # this case itself, and replays its stream from sample 0 after each short
+    # reset of its in-frame run, whose frame 41 is the same.
+    length = 2401
+    generator = Random64(131)
+    stream = [pack([generator.uniform(0, 255) for _ in range(4)]) for _ in range(length)]
+    script = Script()
+    script.readout(3, READ_ALL)
+    script.configure(4, (0, 0, 0, 0), (0, 0, 0, 0), 1)
+    script.commit(at(1, 4))
+    script.enable(at(1, 16), True)
+    script.tick(at(33, 16))
+    script.reset_dig(at(STOP_HOP, STOP_PHASE), STOP_LENGTH)
+    # only the last integration is read, once the block has stopped
+    script.irq(at(49, 16), True)
+    script.end(length - 1)
+    return Run('dig_stop', stream, script, expect={'first_hops': list(range(32, 42))})
+
+
 RUNS = [workload, max_delay, nyquist, commit_every_frame, blanked, dig_fast, ahb,
-        reset_core, reset_dig, reset_fab, reset_min, fifo_overflow]
+        reset_core, reset_dig, reset_fab, reset_min, fifo_overflow, dig_stop]
 
 
 # Expected results

@@ -17,7 +17,10 @@
 //                       constant levels, test mode clocks, and minimum core resets in test mode with
 //                       core reads from each cycle after the release
 //   reset_core          rst_core_n mid-integration, ERROR while in reset, access right after, FIFO across it
-//   reset_dig           rst_dig_n mid-integration, access during and right after, abort and refill
+//   reset_dig           rst_dig_n mid-integration, access during and right after, abort and refill; then
+//                       on case dig_stop, 250 ns resets 3 to 6 samples after frame 41 starts, two commits
+//                       and a shadow write while rst_dig_n is low, and a 40 us stop after frame 41 starts
+//                       (each also alone as dig_reset_in_frame, dig_commit_in_reset and dig_stop)
 //   reset_fab           ahb_hresetn mid-run, first transfer after it, register reset values, re-enable
 //   reset_min           each reset at its minimum length, alone and together, from a random state (+seed),
 //                       released across a FIFO pointer transfer and a bridge handshake with exact sample
@@ -1371,6 +1374,7 @@ module correlator_tb;
 
   `include "correlator_tb_directed.svh"
   `include "correlator_tb_reset.svh"
+  `include "correlator_tb_stop.svh"
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1397,7 +1401,9 @@ module correlator_tb;
       "reset_core", "reset_dig", "reset_fab": begin
         load_case(1'b1);
         if (failures == 0) run_case(1'b1);
+        if (test_name == "reset_dig") run_dig_stops(1'b0, "");
       end
+      "dig_reset_in_frame", "dig_commit_in_reset", "dig_stop": run_dig_stops(1'b1, test_name);
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
