@@ -270,6 +270,17 @@
     if (value != 2) fail($sformatf("%s: DONE_COUNT %0d after the readout, expected 2", what, value));
   endtask
 
+  // Forked as a task of its own. A join_none block that uses the caller's automatic variables
+  // makes Verilator build the bench as a class, whose compile then takes over 15 minutes.
+  realtime stop_released;
+
+  task automatic release_stop();
+    bit reached;
+    wait_for_t(32 * STOP_HOP + STOP_PHASE + STOP_SAMPLES, reached);
+    rst_dig_n = 1'b1;
+    stop_released = $realtime;
+  endtask
+
   // rst_dig_n 12 samples into hop 43, held 40 us. Frame 41 started at the end of hop 42 and usually
   // completes 2.75 hops later (a hop until the next frame pushes it out of the FFT, then 3.5 us to
   // its last accumulator write), so we allow four hops from the end of hop 42.
@@ -282,7 +293,6 @@
     logic [31:0] value;
     logic [31:0] later;
     realtime     frame_started;
-    realtime     released;
 
     stop_start(from_power_on, 600_000.0, what);
     one_frame_integrations(what);
@@ -294,13 +304,7 @@
     frame_started = $realtime;
     wait_for_t(32 * STOP_HOP + STOP_PHASE, reached);
     rst_dig_n = 1'b0;
-    fork
-      begin
-        wait_for_t(32 * STOP_HOP + STOP_PHASE + STOP_SAMPLES, reached);
-        rst_dig_n = 1'b1;
-        released = $realtime;
-      end
-    join_none
+    fork release_stop(); join_none
 
     done_count_reaches(target, frame_started + LAST_FRAME_LATENCY, value, what);
     read_core(INT_FIRST_HOP, first_hop, what);
@@ -314,7 +318,7 @@
 
     // Nothing of the old stream may complete after the release
     wait (rst_dig_n);
-    wait_ns(10.0 * HOP_TIME - ($realtime - released));
+    wait_ns(10.0 * HOP_TIME - ($realtime - stop_released));
     read_core(DONE_COUNT, later, what);
     read_core(INT_FIRST_HOP, first_hop, what);
     if (later != target) fail($sformatf("%s: DONE_COUNT %0d (INT_FIRST_HOP %0d) ten hops after rst_dig_n rose, expected %0d", what, later, first_hop, target));
