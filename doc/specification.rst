@@ -953,11 +953,13 @@ cycles.
    * - A digitizer reset just after a frame starts
      - reset_dig
      - One-frame integrations run back to back on random samples (case
-       dig_stop). rst_dig_n is held low for 250 ns from 3, 4, 5 and 6 samples
-       into hop 43, after frame 41 has started, and the stream restarts at
-       sample 0 each time. The integration of frame 41 must complete without
-       ABORTED, DONE_COUNT must count every frame up to it once, and all 512
-       result words must equal the model's products of frame 41.
+       dig_stop). rst_dig_n is held low for 250 ns from 3 to 10 samples into
+       hop 43, and the stream restarts at sample 0 each time. Frame 41 starts
+       up to N/8 words into hop 43, which the ports do not show. Where it had
+       started, its integration must complete without ABORTED and all 512
+       result words must equal the model's products of frame 41. Where the
+       core saw the reset first, frame 40's integration must be the last and
+       match the model. At least one phase must reach the first case.
    * - Two commits while the digitizer is in reset
      - reset_dig
      - With rst_dig_n held low, a bundle is committed and taken, a second

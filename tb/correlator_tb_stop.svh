@@ -5,12 +5,13 @@
   localparam int      STOP_SAMPLES = 640;
   localparam int      LAST_FRAME = 41;
   localparam int      TICK_T = 33 * 32 + 16;
-  localparam int      IN_FRAME_PHASES [4] = '{3, 4, 5, 6};
+  localparam int      IN_FRAME_PHASES [8] = '{3, 4, 5, 6, 7, 8, 9, 10};
   localparam realtime HOP_TIME = 2_000.0;
   localparam realtime LAST_FRAME_LATENCY = 4.0 * HOP_TIME;
   localparam realtime COMMIT_BOUND = 5_000.0;
 
   int last_frame_index = -1;
+  int started_phases = 0;
 
   // Case dig_stop, which also serves the other two parts
   task automatic load_stop_case();
@@ -80,14 +81,19 @@
     end
   endtask
 
-  // Every word of the completed half against the case's integration of frame 41
-  task automatic compare_last_frame(input string what);
+  // Every word of the completed half against the case's integration of one frame
+  task automatic compare_frame(input int frame, input string what);
     int          indexes[$];
     logic [31:0] values[$];
     logic [31:0] count_before;
     logic [31:0] count_after;
     int          wrong = 0;
+    int          frame_index = -1;
     bit          lost;
+    for (int i = 0; i < hop_count; i++) begin
+      if (expected_hops[i][15:0] == 16'(frame)) frame_index = i;
+    end
+    if (frame_index < 0) fail($sformatf("%s: case dig_stop has no integration of frame %0d", what, frame));
     for (int i = 0; i < RESULT_WORDS; i++) indexes.push_back(i);
     read_core(DONE_COUNT, count_before, what);
     read_words(indexes, values, lost);
@@ -95,20 +101,28 @@
     if (lost) fail($sformatf("%s: a result read got ERROR", what));
     if (count_after != count_before) fail($sformatf("%s: DONE_COUNT moved from %0d to %0d during the readout", what, count_before, count_after));
     foreach (values[i]) begin
-      logic [31:0] expected = expected_words[last_frame_index * RESULT_WORDS + i][31:0];
+      logic [31:0] expected = expected_words[frame_index * RESULT_WORDS + i][31:0];
       words_compared++;
       if (values[i] != expected) begin
         wrong++;
-        if (wrong <= 3) fail($sformatf("%s: bin %0d word %0d reads 0x%08h, frame %0d gives 0x%08h", what, i / 16, i % 16, values[i], LAST_FRAME, expected));
+        if (wrong <= 3) fail($sformatf("%s: bin %0d word %0d reads 0x%08h, frame %0d gives 0x%08h", what, i / 16, i % 16, values[i], frame, expected));
       end
     end
-    if (wrong > 0) fail($sformatf("%s: %0d of %0d result words differ from frame %0d's products", what, wrong, RESULT_WORDS, LAST_FRAME));
+    if (wrong > 0) fail($sformatf("%s: %0d of %0d result words differ from frame %0d's products", what, wrong, RESULT_WORDS, frame));
   endtask
 
-  // DONE_COUNT and INT_FIRST_HOP read together, once some completion of this stream has landed
+  task automatic compare_last_frame(input string what);
+    compare_frame(LAST_FRAME, what);
+  endtask
+
+  // DONE_COUNT and INT_FIRST_HOP of one completion, read again if another lands between the reads
   task automatic done_state(output logic [31:0] count, output logic [31:0] first_hop, input string what);
-    read_core(DONE_COUNT, count, what);
-    read_core(INT_FIRST_HOP, first_hop, what);
+    logic [31:0] count_after;
+    do begin
+      read_core(DONE_COUNT, count, what);
+      read_core(INT_FIRST_HOP, first_hop, what);
+      read_core(DONE_COUNT, count_after, what);
+    end while (count_after != count);
   endtask
 
   task automatic expect_not_aborted(input string what);
@@ -127,8 +141,11 @@
     end while (1);
   endtask
 
-  // rst_dig_n for 250 ns, `phase` samples into hop 43, just after frame 41 has started. The
-  // restarted stream begins again at sample 0, so every phase has the same frame 41.
+  // rst_dig_n for 250 ns, `phase` samples into hop 43. The restarted stream begins again at
+  // sample 0, so every phase has the same frame 41. Frame 41 starts when frame 40 ends, up to
+  // N/8 words into hop 43, and the ports do not show when. If the core sees the reset first,
+  // frame 41 is not taken and frame 40's integration is the last. Otherwise frame 41's must
+  // complete with its own products, and at least one phase of the sweep must land there.
   task automatic reset_in_frame(input int phase);
     string       what = $sformatf("rst_dig_n %0d samples into hop %0d", phase, STOP_HOP);
     bit          reached;
@@ -149,11 +166,17 @@
 
     done_count_reaches(target, $realtime + 10.0 * HOP_TIME, value, what);
     read_core(INT_FIRST_HOP, first_hop, what);
-    if (value != target || first_hop != LAST_FRAME) begin
-      fail($sformatf("%s: DONE_COUNT %0d and INT_FIRST_HOP %0d, expected %0d and %0d", what, value, first_hop, target, LAST_FRAME));
+    if (value == target && first_hop == LAST_FRAME) begin
+      started_phases++;
+      compare_frame(LAST_FRAME, what);
+    end else if (value == target - 1 && first_hop == LAST_FRAME - 1) begin
+      $display("%s: frame %0d started after the reset, frame %0d's integration is the last", what, LAST_FRAME, LAST_FRAME - 1);
+      compare_frame(LAST_FRAME - 1, what);
+    end else begin
+      fail($sformatf("%s: DONE_COUNT %0d and INT_FIRST_HOP %0d, expected %0d and %0d, or %0d and %0d if frame %0d started after the reset",
+                     what, value, first_hop, target, LAST_FRAME, target - 1, LAST_FRAME - 1, LAST_FRAME));
     end
     expect_not_aborted(what);
-    compare_last_frame(what);
 
     // Restart the numbering for the next phase, no integration being armed
     @(negedge clk_dig);
@@ -164,9 +187,12 @@
   endtask
 
   task automatic run_reset_in_frame(input bit from_power_on);
-    stop_start(from_power_on, 1_500_000.0, "reset in frame");
+    stop_start(from_power_on, 3_000_000.0, "reset in frame");
     one_frame_integrations("reset in frame");
+    started_phases = 0;
     foreach (IN_FRAME_PHASES[i]) reset_in_frame(IN_FRAME_PHASES[i]);
+    if (started_phases == 0) fail("reset in frame: no phase of the sweep reset the block after frame 41 started");
+    $display("reset in frame: frame %0d had started in %0d of %0d phases", LAST_FRAME, started_phases, $size(IN_FRAME_PHASES));
   endtask
 
   // Two commits and a shadow write with the digitizer in reset. The second COMMIT waits for the
@@ -181,6 +207,8 @@
     logic [31:0] values[$];
     logic [31:0] value;
     logic [31:0] first_hop;
+    logic [31:0] later;
+    int          first_index;
     bit          lost;
 
     stop_start(from_power_on, 400_000.0, what);
@@ -249,25 +277,35 @@
     read_core(INT_FIRST_HOP, first_hop, what);
     if (value != 1 || first_hop != 32) fail($sformatf("%s: first completion DONE_COUNT %0d, INT_FIRST_HOP %0d, expected 1 and 32", what, value, first_hop));
 
-    // ENABLE falls right after the second completion, so its half stays readable
+    // ENABLE falls after the second completion. The third integration still completes if its last
+    // frame had started by then, so the last completed half is read once the block is idle.
     done_count_reaches(32'd2, $realtime + 3.0 * HOP_TIME, value, what);
     expect_write(CONTROL, 32'h0, what);
-    read_core(INT_FIRST_HOP, first_hop, what);
-    if (value != 2 || first_hop != 34) fail($sformatf("%s: second completion DONE_COUNT %0d, INT_FIRST_HOP %0d, expected 2 and 34", what, value, first_hop));
+    wait_ns(3.0 * HOP_TIME);
+    done_state(value, first_hop, what);
+    if (!(value inside {2, 3}) || first_hop != 34 + 2 * (value - 2)) begin
+      fail($sformatf("%s: last completion DONE_COUNT %0d, INT_FIRST_HOP %0d, expected 2 and 34 or 3 and 36", what, value, first_hop));
+    end
+    first_index = -1;
+    for (int i = 0; i < hop_count; i++) begin
+      if (expected_hops[i][15:0] == first_hop[15:0]) first_index = i;
+    end
+    if (first_index < 0 || first_index + 1 >= hop_count) fail($sformatf("%s: case dig_stop has no frames %0d and %0d", what, first_hop, first_hop + 1));
     for (int i = 0; i < 32; i++) indexes.push_back(i);
     for (int i = 0; i < 16; i++) indexes.push_back(31 * 16 + i);
     read_words(indexes, values, lost);
     if (lost) fail($sformatf("%s: a result read got ERROR", what));
     foreach (indexes[i]) begin
-      logic [31:0] expected = expected_words[2 * RESULT_WORDS + indexes[i]][31:0] + expected_words[3 * RESULT_WORDS + indexes[i]][31:0];
+      logic [31:0] expected = expected_words[first_index * RESULT_WORDS + indexes[i]][31:0]
+                            + expected_words[(first_index + 1) * RESULT_WORDS + indexes[i]][31:0];
       words_compared++;
       if (values[i] != expected) begin
-        fail($sformatf("%s: bin %0d word %0d reads 0x%08h, frames 34 and 35 at delay 0 give 0x%08h",
-                       what, indexes[i] / 16, indexes[i] % 16, values[i], expected));
+        fail($sformatf("%s: bin %0d word %0d reads 0x%08h, frames %0d and %0d at delay 0 give 0x%08h",
+                       what, indexes[i] / 16, indexes[i] % 16, values[i], first_hop, first_hop + 1, expected));
       end
     end
-    read_core(DONE_COUNT, value, what);
-    if (value != 2) fail($sformatf("%s: DONE_COUNT %0d after the readout, expected 2", what, value));
+    read_core(DONE_COUNT, later, what);
+    if (later != value) fail($sformatf("%s: DONE_COUNT %0d after the readout, expected %0d", what, later, value));
   endtask
 
   // Forked as a task of its own. A join_none block that uses the caller's automatic variables
