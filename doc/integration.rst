@@ -9,14 +9,15 @@ notes give the chip team what it needs to instantiate, place, route, power and
 test it. The block's function and registers are in the specification and the
 interface specification. Only the interface is repeated here.
 
-The block is signed off: the sixth full run (clean checkout of ``01c9eaa``,
-finished at ``8e6b0ec``, run record *Sixth full run*) gave SIGNOFF PASS, and
-the hand-off views of release 1.0 come from its final database. Its figures
-are in the README. The figures in
-these notes come from the rebuild of ``51dcd55`` (run record *Second full
-sign-off run*) unless a paragraph names another run; pins, grid, scan and port
-budgets have not changed since, while the clock trees, hold and slew were
-closed in the later runs (see the open items at the end).
+The hand-off views of release 1.0 come from the sixth full run (clean
+checkout of ``01c9eaa``, finished at ``8e6b0ec``, run record *Sixth full
+run*), which gave SIGNOFF PASS. That layout holds the RTL of ``11d2867``.
+The RTL has since changed to mend three defects around the digitizer reset,
+and the SRAM address pins are now driven by their own chains (see SRAM views
+and estimates). The layout of the current RTL, the eighth full run, is not
+signed off yet, so the chip should take the views of the next release for
+these mends. The pins, the grid, the eight scan chains and the port budgets
+are the same in both. Figures in these notes name the run they come from.
 
 
 Instantiation
@@ -519,7 +520,12 @@ stays open:
 - DRC did not check density, and the router's checker skips some
   LEF58_ENCLOSURE rules of the kit's LEF.
 - The SRAM figures listed above stay estimates while the macros have only a
-  typical Liberty view.
+  typical Liberty view. The macro Liberty gives its 0.04 ns limit only to the
+  address and mask pins, so the chip select, clock and data pins are held to
+  the block's 0.75 ns, far beyond the 0.04 ns input slews that its tables
+  cover, and timing through those pins is extrapolated.
+- The three digitizer-reset mends and the SRAM address chains are not yet
+  in a signed-off layout (see the first section).
 - The sixth run is not one ``make signoff`` from a clean checkout of one
   commit: its stages ran at the commits that the run record names, and the
   flow files of ``8e6b0ec`` are those of the release. A clean rebuild of

@@ -13,41 +13,42 @@ RTL is synthesized for IHP SG13G2 as the reference.
 
 <img src="runs/route_01c9eaa.png" width="480" alt="Routed layout of the sixth full run: delay lines along the bottom, corner-turn banks in the middle, accumulator banks along the top, keep-out at the lower right">
 
-The block is **signed off**: the sixth full run gave **SIGNOFF PASS at
-correlator**, with every check of `signoff run` that applies passing and no
-row in `signoff/pending` (`runs/signoff_sixth.rst`). It was a clean checkout
-of commit `01c9eaa` built through the detailed routes, whose ECO ran at
-`1c6869f`, antenna repair at `79e59eb`, and the new slew stage, the final
-views, sign-off, the project checks and the hand-off views at `8e6b0ec`.
-The flow files of `8e6b0ec` are those of this commit. The project checks and the IHP reference's checks passed on the same
-build, and the hand-off views were built from its final database with
-every view check passing.
-`signoff run signoff/correlator.toml --release` on the same build gave
-**SIGNOFF PASS at correlator** (30 checks passed, the record check among
-them).
+**The block as it stands in this commit is not signed off.** Release 1.0 is
+the sixth full run's layout of the RTL of `11d2867`, which gave **SIGNOFF
+PASS at correlator** (`runs/signoff_sixth.rst`). Since then the RTL has
+changed to mend three defects around the digitizer reset, and the SRAM
+address pins are held to the macro's own 0.04 ns transition limit instead of
+the block's 0.75 ns:
 
-It is not a single `make signoff` from a clean checkout of one commit: the
-flow changed while the run went on, and each later stage ran at the commit
-named above on the earlier stages' databases. A clean rebuild of `79e59eb`
-(the seventh full run, `runs/signoff_seventh.rst`) stopped in its ECO: on
-its routes the clk_dig tree's root net detours (0.108 pF against 0.029 pF)
-and reads 1.0 ns of slew, which the ECO cannot repair, and hold in shift
-stayed 9 ps short at ss. **The flow does not yet reproduce the sign-off on
-every clean rebuild.**
+- a digitizer reset just after a frame started could let the restarted
+  stream overwrite a hop slot that the frame still read, so its integration
+  completed with wrong words (`d2ac0b2`);
+- with the digitizer held in reset, a write behind two commits held the AHB
+  bus until the digitizer ran again (`9076503`);
+- an integration whose last frame started before a digitizer stop completed
+  only once the digitizer ran again (`8740366`);
+- every SRAM address pin is driven by a buf_8, inv_16 and clkinv_16 chain
+  beside the pin, and sign-off reads the macro Liberty with its limit
+  (`c29d838`); the taps are kept out of the gcell row at the SRAM tops
+  (`00e6f5a`).
 
-The sixth run's last fixes: a late clock gate now takes an earlier tree net
-(the step had never moved a gate before `1c6869f`), which brought the
-window's active gate within the clk_core port-register limit; a clock leaf
-that the antenna diode rounds leave over the rule gets diodes of the flow's
-own; and a slew stage after antenna repair puts repeater chains on nets that
-the antenna rounds take over the limit. The first sign-off of this run, at
-`79e59eb`, failed only on 8 pins of one write-data net that antenna repair
-had routed again (0.476 ns at the ECO, 0.761 ns at sign-off); after the slew
-stage sign-off found no pin over the limit.
+The bench has a part for each of the three defects, which fails on the RTL
+of release 1.0 and passes now. The eighth full run, a clean checkout of
+`bdd8a13` with `make signoff FLOW_THREADS=8 SIGNOFF_RECORD=1`, is the layout
+of this RTL and flow. At this commit it had STAGE_STATUS
+(`runs/signoff_eighth.rst`). Its sign-off, project checks and hand-off views
+have not run yet, so no figure below comes from it unless the row says so.
+Release 1.0's views do not contain the three mends.
 
-**RTL freeze** is at commit `11d2867`, the last change to `rtl/`. The outline
-is fixed in the flow's settings and in the locked limits: die 3,064.08 x
-2,042.72 um (6.259 mm2), core 3,043.82 x 2,020.96 um (6.151 mm2).
+The sixth run was not a single `make signoff` from a clean checkout of one
+commit: its later stages ran at later commits on the earlier stages'
+databases. The seventh full run, a clean rebuild of `79e59eb`, stopped in its
+ECO on a detoured clk_dig root net (`runs/signoff_seventh.rst`). The eighth
+run's global route, with the taps moved, left no overflow at all.
+
+The RTL last changed at commit `d2ac0b2`. The outline is fixed in the flow's
+settings and in the locked limits: die 3,064.08 x 2,042.72 um (6.259 mm2),
+core 3,043.82 x 2,020.96 um (6.151 mm2).
 
 ## Targets and results
 
