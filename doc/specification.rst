@@ -960,15 +960,18 @@ cycles.
        result words must equal the model's products of frame 41. Where the
        core saw the reset first, frame 40's integration must be the last and
        match the model. At least one phase must reach the first case.
-   * - Two commits while the digitizer is in reset
+   * - Commits while the digitizer is in reset
      - reset_dig
      - With rst_dig_n held low, a bundle is committed and taken, a second
-       COMMIT follows with a write of DELAY0 right behind it. The DELAY0 write
-       must complete within 5 us of the second COMMIT's address phase (the
+       COMMIT follows with a write of DELAY0 right behind it, and a third
+       COMMIT, equal to the second, with a write of DELAY1 behind it. Each
+       write must complete within 5 us of its COMMIT's address phase (the
        two-hop spacing of bundles plus the crossings) with rst_dig_n still
        low, and COMMIT must then read 0. After the release the integrations
        run two frames (first hops 32 and 34) at delay and slope 0, which the
-       second bundle set, and bins 0, 1 and 31 of the second match the model.
+       last bundle set. ENABLE falls after the second completion, and bins 0,
+       1 and 31 of the last completed integration (first hop 34, or 36 if its
+       last frame had started) match the model.
    * - A digitizer stop after a frame has started
      - reset_dig
      - One-frame integrations as above, with rst_dig_n held low for 40 us

@@ -195,10 +195,47 @@
     $display("reset in frame: frame %0d had started in %0d of %0d phases", LAST_FRAME, started_phases, $size(IN_FRAME_PHASES));
   endtask
 
-  // Two commits and a shadow write with the digitizer in reset. The second COMMIT waits for the
-  // pending slot, and the DELAY0 write behind it for the second bundle to be taken. The interface
-  // bounds that by the two-hop spacing of bundles (about 4 us), and we allow 5 us from the second
-  // COMMIT's address phase for the crossings and the bus wait states.
+  // COMMIT with a shadow write right behind it, which must complete within COMMIT_BOUND while
+  // the digitizer stays in reset
+  task automatic commit_and_held_write(input logic [11:0] address, input logic [31:0] data, input string label,
+                                       input string what, inout bit released_early);
+    realtime start;
+    bus_acquire(1'b1);
+    bus_list = {};
+    bus_list.push_back(transfer(1'b1, COMMIT, 32'h1));
+    bus_list.push_back(transfer(1'b1, address, data));
+    start = $realtime;
+    fork
+      bus_run(1'b0);
+      begin
+        while ($realtime - start < COMMIT_BOUND && !bus_list[1].done) fab_cycles(1);
+        if (!bus_list[1].done) begin
+          fail($sformatf("%s: write of 0x%03h behind the %s COMMIT still held after %0.0f ns (COMMIT %0d wait states so far)",
+                         what, address, label, COMMIT_BOUND, bus_list[0].waits));
+          // Let the digitizer run so that the bus recovers for the rest of the run
+          @(negedge clk_dig);
+          rst_dig_n = 1'b1;
+          restart_time_base();
+          released_early = 1'b1;
+        end
+      end
+    join
+    bus_release();
+    foreach (bus_list[i]) note_write(bus_list[i]);
+    if (bus_list[1].done) begin
+      $display("%s: %s COMMIT %0d and write %0d wait states, %0.0f ns from COMMIT to the end of the write",
+               what, label, bus_list[0].waits, bus_list[1].waits, bus_list[1].finished - bus_list[0].issued);
+    end
+    if (!bus_list[0].done || bus_list[0].error || !bus_list[1].done || bus_list[1].error) begin
+      fail($sformatf("%s: %s COMMIT or the write behind it not completed with OKAY", what, label));
+    end
+    expect_read(COMMIT, 32'h0, $sformatf("%s: %s bundle not taken", what, label));
+  endtask
+
+  // Three commits with the digitizer in reset. The second COMMIT waits for the pending slot, and
+  // the DELAY0 write behind it for the second bundle to be taken. The third COMMIT waits until the
+  // second bundle applies. The interface bounds each wait by the two-hop spacing of bundles (about
+  // 4 us), and we allow 5 us from the COMMIT's address phase for the crossings and the wait states.
   task automatic run_commit_in_reset(input bit from_power_on);
     string       what = "two commits in a digitizer reset";
     bit          reached;
@@ -231,40 +268,17 @@
       expect_write(SLOPE0 + 12'(4 * i), 32'h0, what);
     end
     expect_write(INT_LENGTH, 32'h2, what);
-    bus_acquire(1'b1);
-    bus_list = {};
-    bus_list.push_back(transfer(1'b1, COMMIT, 32'h1));
-    bus_list.push_back(transfer(1'b1, DELAY0, 32'h5));
-    fork
-      bus_run(1'b0);
-      begin
-        realtime start = $realtime;
-        while ($realtime - start < COMMIT_BOUND && !bus_list[1].done) fab_cycles(1);
-        if (!bus_list[1].done) begin
-          fail($sformatf("%s: DELAY0 write behind the second COMMIT still held after %0.0f ns (COMMIT %0d wait states so far)",
-                         what, COMMIT_BOUND, bus_list[0].waits));
-          // Let the digitizer run so that the bus recovers for the rest of the run
-          @(negedge clk_dig);
-          rst_dig_n = 1'b1;
-          restart_time_base();
-          released_early = 1'b1;
-        end
-      end
-    join
-    bus_release();
-    foreach (bus_list[i]) note_write(bus_list[i]);
-    if (bus_list[1].done) begin
-      $display("%s: COMMIT %0d and DELAY0 %0d wait states, %0.0f ns from COMMIT to the end of the DELAY0 write",
-               what, bus_list[0].waits, bus_list[1].waits, bus_list[1].finished - bus_list[0].issued);
-    end
-    if (!bus_list[0].done || bus_list[0].error || !bus_list[1].done || bus_list[1].error) begin
-      fail($sformatf("%s: COMMIT or DELAY0 write not completed with OKAY", what));
-    end
-    expect_read(COMMIT, 32'h0, {what, ": second bundle not taken"});
+    commit_and_held_write(DELAY0, 32'h5, "second", what, released_early);
     expect_read(DELAY0, 32'h5, what);
 
-    // Both bundles applied in order, so the integrations run two frames at delay and slope 0. The
-    // DELAY0 write stays in the shadow register.
+    // A third bundle equal to the second. Its COMMIT waits until the second bundle applies, which
+    // with the digitizer in reset takes the two-hop spacing in time.
+    if (!released_early) begin
+      expect_write(DELAY0, 32'h0, what);
+      commit_and_held_write(DELAY0 + 12'h4, 32'h0, "third", what, released_early);
+    end
+
+    // The bundles applied in order, so the integrations run two frames at delay and slope 0
     if (!released_early) begin
       fab_cycles(200);
       @(negedge clk_dig);
