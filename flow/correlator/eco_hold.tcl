@@ -934,6 +934,17 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
     set margin [expr {[dict exists $antenna_slew_nets $net] ? $eco_antenna_slew_margin : $eco_slew_margin}]
     set threshold [expr {$slew_limit - $margin}]
     if {$worst <= $threshold || ![llength $loads]} continue
+    # A weak driver with one or two loads is slow at its own pin, and a repeater only adds a larger
+    # input. In the eighth run an a222oi_1 with one nand2_1 load read 0.673 ns at ss, and each
+    # round's buf_8 in front of the load took it to 0.791 and then 0.867 ns. Such a net is left as
+    # it is, and the stage's own limit check judges it.
+    set driver_pin [sta_pin [$driver getName]]
+    if {[$net getSigType] eq "SIGNAL" && [llength $loads] <= 2 && $driver_pin ne "NULL"
+        && [get_property $driver_pin slew_max] >= 0.9 * $worst} {
+      puts $cell_report [format "%-6d %-32s %-80s left, its driver gives %.3f ns at its own pin" $round - \
+                           [$net getName] [get_property $driver_pin slew_max]]
+      continue
+    }
     if {[$net getSigType] eq "CLOCK"} {
       set sum_x 0
       set sum_y 0
