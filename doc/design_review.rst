@@ -82,7 +82,8 @@ run (``+test=NAME``) or flow run that covers each one.
      - medium
      - Pin registers per pin group inside the wrapper. Placement drives each
        address pin from a buffer and two inverters beside the pin, which give
-       at most 39.6 ps at ss on the placed block. The mask pins are tied.
+       0.038 to 0.040 ns at ss at the eighth run's placement and stay
+       within 0.04 ns on its extracted detailed routes. The mask pins are tied.
        Flow and sign-off read the macro Liberty with its limit, and no pin is
        waived.
      - placed-timing run, sign-off electrical check

@@ -236,10 +236,10 @@ the resizer stops with RSZ-3006 when it must buffer a net in front of a
 dont_touch load. The mask pins are tied to 1, each by its own conb_1, and see
 no edge. ``3_place_sram_pins.rpt`` lists every pin with its side and chain.
 
-On the placed block, with estimated wires, the 176 driven pins read as
-follows. The worst is u_accumulator_bank3's addr1[4], one of four pins
-within 2 um on the macro's bottom edge, whose chains stack up in the rows
-below it.
+A placement trial of the flow of ``c29d838`` on the RTL of release 1.0, with
+estimated wires, gave the figures below for the 176 driven pins. The worst
+is u_accumulator_bank3's addr1[4], one of four pins within 2 um on the
+macro's bottom edge, whose chains stack up in the rows below it.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,10 @@ below it.
      - 0.0194
 
 The margin at ss is under 1 ps on the worst pins, so the routed wires decide
-whether they pass. Sign-off measures them on the extracted layout.
+whether they pass. In the eighth full run the worst pin of each group read
+0.038 to 0.040 ns at ss at placement, and on the extracted detailed routes
+no address or mask pin was over 0.04 ns at any corner (an OpenSTA check of
+our own). Sign-off measures them on the final layout.
 
 Clock trees
 -----------

@@ -460,13 +460,13 @@ and sign-off use it unchanged at every corner. It limits the transition at
 the address and mask pins (addr0, addr1, wmask0) to 0.04 ns, the top of the
 input slew range that its tables cover. The control, clock and data pins
 carry no limit of their own, so the constraints hold them to the block's
-0.75 ns. Each address pin is driven by its
-own clkinv_16 beside the pin (see the implementation notes, SRAM address
-drivers). On the placed block the worst of the 176 address pins reads
-0.0396 ns at ss, an estimate on placement wires, and the mask pins are tied.
-The LEF copy gives every macro input a gate area, so that antenna repair sees
-the pins. The block's GDS contains
-the kit's macro layouts. DRC and LVS do not look inside the macros, and LVS
+0.75 ns. Each address pin is driven by its own clkinv_16 beside the pin
+(see the implementation notes, SRAM address drivers), and the mask pins are
+tied. In the eighth full run no address pin was over 0.04 ns at any corner
+on the extracted detailed routes. Release 1.0 predates the chains: its
+address pins were held to 0.75 ns and read up to 0.615 ns at ss. The LEF copy
+gives every macro input a gate area, so that antenna repair sees the pins.
+The block's GDS contains the kit's macro layouts. DRC and LVS do not look inside the macros, and LVS
 checks that each macro's layout equals the kit's GDS.
 
 These figures rest on the typical-only view and are estimates:
