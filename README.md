@@ -34,11 +34,17 @@ the block's 0.75 ns:
 
 The bench has a part for each of the three defects, which fails on the RTL
 of release 1.0 and passes now. The eighth full run, a clean checkout of
-`bdd8a13` with `make signoff FLOW_THREADS=8 SIGNOFF_RECORD=1`, is the layout
-of this RTL and flow. At this commit it had STAGE_STATUS
-(`runs/signoff_eighth.rst`). Its sign-off, project checks and hand-off views
-have not run yet, so no figure below comes from it unless the row says so.
-Release 1.0's views do not contain the three mends.
+`bdd8a13` built with `make final` and then `make signoff FLOW_THREADS=8
+SIGNOFF_RECORD=1`, is the layout of this RTL and flow
+(`runs/signoff_eighth.rst`). Its global route left no overflow and its
+detailed route no violation. Its first ECO stopped after three rounds on one
+net that the ECO's own repeaters had taken from 0.673 to 0.867 ns, so the ECO
+now leaves such a net (`9cd83ba`), and the run's ECO was running again at
+this commit, with setup +0.585 ns at ss, hold +0.062 ns at ff and no pin
+over 0.75 ns after its first round. Antenna repair, the slew stage,
+sign-off, the project checks and the hand-off views of this run have not
+run yet, so no figure below comes from it unless the row says so. Release
+1.0's views do not contain the three mends.
 
 The sixth run was not a single `make signoff` from a clean checkout of one
 commit: its later stages ran at later commits on the earlier stages'
@@ -63,7 +69,7 @@ drop.
 |---|---|---|---|
 | Setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, func, shift and capture | >= 0 ns at 12.5 ns | +0.748 ns (*estimate* where a path touches a macro) | `make signoff` |
 | Hold, every mode at ss, tt and ff | >= 0 ns | +0.019 ns at ff (shift and capture; +0.030 ns in func), +0.070 ns at tt, +0.216 ns at ss (*estimate* where a path touches a macro) | `make signoff` |
-| Slew, capacitance, fanout | 0.75 ns slew | 0 pins over; worst 0.615 ns at ss (an SRAM address pin); capacitance and fanout met | `make signoff` |
+| Slew, capacitance, fanout | 0.75 ns slew, 0.04 ns at the SRAM address and mask pins | sixth run: 0 pins over 0.75 ns; worst 0.615 ns at ss on an SRAM address pin, then waived to 0.75 ns. Eighth run: no SRAM address or mask pin over 0.04 ns at any corner on the extracted detailed routes (own OpenSTA check, not sign-off) | `make signoff`; eighth run |
 | Port-register skew | 0.5 ns clk_core, 0.6 ns clk_fab (1.5 ns on the 50 ns test clock) | clk_core 0.490 ns, clk_fab 0.101 ns and clk_dig 0.142 ns at ss in func; clk_core 1.028 ns at ss in shift and capture | `make signoff` |
 | Clock-pin slew, typical | 150 ps | 138.7 ps, 0 of 11,273 pins over | `make signoff` |
 | Clock insertion delay | (report) | mean register arrival at ss: clk_core 4.76 ns, clk_fab 3.58 ns, clk_dig 3.42 ns (2.68, 1.96 and 1.89 ns at tt) | `make signoff` |
@@ -73,10 +79,10 @@ drop.
 | Equivalence and RTL check | pass | pass (rtl: 33 of 34,023 compare points checked on random cycles only, 0 differences in 64 runs of 20,000 cycles) | `make signoff` |
 | Clock-domain crossings, structure | pass | pass (750 crossings) | `make signoff` |
 | Sustained throughput | 5.0 core cycles per bin set | 5.00 | bench `+test=workload` |
-| Bench against the reference model | every run passes | bench check: 17 of 17 items pass | `make signoff` |
-| Coverage, lines and branches | 90% | 99.74% and 99.26%, no exclusion | `make signoff` |
-| Mutants | 85%, and 70% in control | 27 of 30 (90%), control 18 of 20 (90%) | `make signoff` |
-| IHP reference: same RTL on SG13G2 | synthesizes, bench passes | lock, design, size, bench and coverage pass (76,868 cells) | `signoff run signoff/correlator_ihp.toml` in `make signoff` |
+| Bench against the reference model | every run passes | bench check: 17 of 17 items pass; on the current RTL and bench also 17 of 17 | `make signoff`; `make function` at `40114d2` |
+| Coverage, lines and branches | 90% | 99.74% and 99.26%, no exclusion; current RTL 99.75% and 99.28% | `make signoff`; `make function` at `40114d2` |
+| Mutants | 85%, and 70% in control | 27 of 30 (90%), control 18 of 20 (90%); current RTL 27 of 30, control 19 of 20 (95%) | `make signoff`; `make function` at `40114d2` |
+| IHP reference: same RTL on SG13G2 | synthesizes, bench passes | lock, design, size, bench and coverage pass (76,868 cells); on the current RTL also (76,866 cells) | `signoff run signoff/correlator_ihp.toml` in `make signoff`; current RTL at `40114d2` |
 | IHP and sky130 netlists give equal spectra | bit-identical | 1,072 of 1,072 workload words equal (final sky130 netlist against the IHP synthesis) | `make project-checks` |
 | Placed standard cells | about 38,000 | 48,382 (43,996 logic, 1,254 ties, 3,132 antenna diodes), taps and fill not counted; 35,474 synthesized | `make project-checks` |
 | Outline | 1.5:1, 46% utilization | 3,064.08 x 2,042.72 um, 46.14% routed | `make project-checks` |
@@ -127,27 +133,38 @@ loaded net, and the models' port arcs stay within 50 ps or 5% of flat
 extracted timing. `make test-handoff` shows each check failing on a bad
 view. The integration notes are in `doc/integration.rst`.
 
-**What release 1.0 does not yet have**: a `make signoff` and hand-off run
-from one clean checkout of the released commit that passes sign-off. The
-seventh full run was that attempt, for `79e59eb`, and stopped in its ECO
-(see Open).
+**What release 1.0 does not have**: the three digitizer-reset mends and the
+SRAM address chains, which the eighth full run lays out, and a `make signoff`
+and hand-off run from one clean checkout of the released commit that passes
+sign-off (see Open).
 
 ## Open
 
-- **No clean rebuild of the current flow has passed sign-off.** The seventh
-  full run (clean checkout of `79e59eb`, `runs/signoff_seventh.rst`)
-  stopped in the ECO after three rounds on a hold miss of 9 ps at ss in
-  shift (-0.168 ns at tt), with the clk_dig tree's root at 1.0 ns of slew:
-  the net from the clock mux to the tree's two root buffers, which stand
-  within 30 um of it, was routed at 0.108 pF (0.029 pF in the sixth run),
-  and the ECO neither resizes a clock driver nor repeats a clock net above
-  the sink leaves. With the clk_dig tree late, 54 port registers stood over
-  the 1.5 ns limit in shift and capture, the worst a capture register
-  1.62 ns after the clk_core mean. One
-  cosine-ROM net read 1.27 ns at the input of its own ECO repeater after
-  the third round. Two clean syntheses of one commit give netlists 700 to
-  1,000 lines apart (ABC's pin order), so rebuilds place and route
-  differently.
+- **The current RTL is not signed off.** The eighth full run (clean checkout
+  of `bdd8a13`, `runs/signoff_eighth.rst`) is its first layout, and it was
+  in its ECO at this commit. The ECO now leaves nets of one or two loads
+  whose weak driver is as slow at its own pin as at the loads (0.56 to
+  0.67 ns in the eighth run's first round). The antenna diodes can still
+  take such a net over the limit, and the slew stage's repeater chains would
+  meet the same weak drivers; no run has shown either yet.
+  No clean rebuild has yet passed sign-off: the seventh full run (clean
+  checkout of `79e59eb`, `runs/signoff_seventh.rst`) stopped in its ECO on a
+  clk_dig root net that global routing had detoured around the overflowed
+  gcell row at the delay-line SRAM tops, and the ECO neither resizes a clock
+  driver nor repeats a clock net above the sink leaves. With the taps kept
+  out of that row the eighth run's global route left no overflow. Two clean
+  syntheses of one commit give netlists 700 to 1,000 lines apart (ABC's pin
+  order), so rebuilds place and route differently.
+- The macro Liberty gives its 0.04 ns transition limit only to the SRAM
+  address and mask pins. The chip select, clock and data pins are held to
+  the block's 0.75 ns and read up to 0.72 ns at ss at the eighth run's
+  placement, far beyond the 0.04 ns input slews that the Liberty's tables
+  cover, so every timing figure through those pins is extrapolated.
+- The bench cannot see at its ports when a frame starts. The part that
+  resets the digitizer just after frame 41 starts therefore sweeps the reset
+  over 3 to 10 samples into hop 43 and accepts either outcome that the
+  specification allows; frame 41 had started in 4 of the 8 phases with the
+  bench's seed.
 - Thin margins in the sixth run: the clk_core port registers at ss in func
   have 10 ps left (0.490 of 0.5 ns, `u_window/slope_write_generation[1]`),
   hold at ff 19 ps, and the clock-pin slew at tt 11 ps (138.7 of 150 ps).
@@ -169,19 +186,23 @@ seventh full run was that attempt, for `79e59eb`, and stopped in its ECO
   typical only, and so are the macros' power and the IR drop.
 - The DRC check notes that it checked no density and did not look inside the
   SRAM macros (the kit's layouts).
-- Global routing leaves overflow only in the gcell rows of the SRAM top edges
-  (71 gcells in the sixth run, 88 in the seventh). The flow allows it there
-  and nowhere else, and detailed routing ends with no violations.
-- Mutant survivors: five that no port stimulus reaches (the specification's
-  table under Logic that no port stimulus reaches): DONE_COUNT bit 31, a
-  Booth group of the cross multiplier, the window buffer's missing-word
-  value, the scheduler's kept hop lengths and the FFT's fill length.
+- Global routing left overflow only in the gcell rows of the SRAM top edges
+  in the sixth and seventh runs (71 and 88 gcells), and none in the eighth.
+  The flow allows it there and nowhere else, and detailed routing ends with
+  no violations.
+- Mutant survivors on the current RTL: four that no port stimulus reaches
+  (the specification's table under Logic that no port stimulus reaches):
+  DONE_COUNT bit 31, a Booth group of the cross multiplier, the window
+  buffer's missing-word value and the FFT's fill length. A survivor in the
+  window's in-reset spacing counter got a better test (a third commit in the
+  digitizer reset) and is caught now.
 - Found by reading and not tested: a FIFO overflow that drops a hop's first
   sample lets the next hop's words fill that slot, which then counts as
   complete, and a tick in that window could start an integration on the
   shifted frame (only with clk_dig beyond its specified range). The bench
-  demands ERROR for a core access whose address phase starts in the very instant the core reset falls, which is stricter
-  than the host side's two to three edges of delay.
+  demands ERROR for a core access whose address phase starts in the very
+  instant the core reset falls, which is stricter than the host side's two
+  to three edges of delay.
 - Synthesis merges the cross multiplier's operand selects across lanes
   (opt_merge) and keeps a product_sum register whose input is always 1. A
   synthesis step that keeps the FFT's feedback lines under their RTL names
@@ -194,9 +215,6 @@ seventh full run was that attempt, for `79e59eb`, and stopped in its ECO
 - The Liberty models carry no on-chip variation and one clock-to-output arc
   per output, from its latest path; the integration notes give the earliest
   figures for output hold.
-- CI took 1,448 s (24 minutes) at the last landing, over the 20 minutes
-  that CI is meant to take; a local run of `.ci/run` beside the flow runs
-  took 36 minutes.
 
 ## Building and checking
 
@@ -220,7 +238,9 @@ kits in `$PDK_ROOT` with OpenROAD-flow-scripts' platform files in
 | `make check-floorplan` | the floorplan targets on the placed design; `make test-check-floorplan`, `test-check-floorplan-routed`, `test-scan-check`, `test-reset-xcheck` and `test-ihp-compare` show each check failing on a bad input |
 | `make early` | `signoff run --early` on the placed database |
 
-CI took 24 minutes (1,448 s) at the last landing.
+`.ci/run` runs the simulations and the flow through placement side by side
+(`make -j3`). A local run of it on a clean checkout of `1fda929`, beside a
+flow run on 8 threads, took 10 minutes.
 
 ## Repository
 
