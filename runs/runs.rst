@@ -226,10 +226,10 @@ column.
      - not recorded
      - signoff_seventh.rst
    * - clean rebuild of bdd8a13 (eighth run; ECO again from 9cd83ba), first layout of the digitizer-reset mends and SRAM address chains
-     - ECO: first start stopped after 3 rounds on one net at 0.867 ns (repeaters in front of a weak driver); second start running
-     - +0.585 (extracted, ss, ECO round 1 of the second start; +0.644 before the ECO)
+     - ECO passed after 2 rounds (first start stopped after 3 rounds on one net at 0.867 ns, repeaters in front of a weak driver); antenna repair running
+     - +0.613 (extracted, ss, after the ECO; +0.644 before)
      - 0
-     - +0.062 (ff, ECO round 1; +0.006 at tt before the ECO)
+     - +0.059 (ff, after the ECO; +0.006 at tt before)
      - 0 on every layer
      - 0 router violations after detailed route
      - not recorded

@@ -1,5 +1,5 @@
 Eighth full run: clean rebuild of bdd8a13, in progress
-=====================================================
+======================================================
 
 This run builds the block from a clean checkout of commit ``bdd8a13`` with
 the flow of that commit, through ``make final`` and then ``make signoff
@@ -96,8 +96,28 @@ The ECO's second start, at ``9cd83ba``, gave after its first round setup
 within its limit (clk_core +1.120 ns in shift and capture) and 80 pins over
 the stage's thresholds, none over 0.75 ns (the worst 0.664 ns, the same
 a222oi_1 net, now left). Ten nets were left as driver-limited, between 0.56
-and 0.67 ns at their drivers. The ECO was in its second round when this
-record was written.
+and 0.67 ns at their drivers. After its second round the ECO ended and
+wrote ``5_3_eco.odb`` at 22:30, about an hour after it started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted, after the ECO
+     - Value
+   * - setup at ss (func; shift and capture)
+     - +0.613 ns; +20.981 ns
+   * - hold at ss, tt and ff
+     - +0.271, +0.124 and +0.059 ns (shift and capture at ss; every mode
+       at tt and ff)
+   * - port registers at ss
+     - clk_core -0.271 ns in func, +1.108 ns in shift and capture;
+       clk_fab +0.081 ns; clk_dig -0.231 ns; none over its limit
+   * - worst slew at ss
+     - 0.675 ns at the clk_fab tree's root (``u_clk_fab_mux/u_cell/X``);
+       84 pins over the stage's thresholds, none over 0.75 ns
+
+Antenna repair started from this database and was running when this record
+was written.
 
 SRAM address pins
 -----------------
@@ -112,9 +132,9 @@ check of our own beside sign-off). The chip select and data pins read up to
 Not yet run
 -----------
 
-Antenna repair, the slew stage, the final views, sign-off, the IHP
+The end of antenna repair, the slew stage, the final views, sign-off, the IHP
 reference's checks on this build, the project checks, the hand-off views and
-the release run. The run's databases up to the detailed routes are kept
+the release run. The run's databases up to the ECO are kept
 outside the repository, and ``make final`` goes on from the last saved
 stage.
 

@@ -39,11 +39,12 @@ SIGNOFF_RECORD=1`, is the layout of this RTL and flow
 (`runs/signoff_eighth.rst`). Its global route left no overflow and its
 detailed route no violation. Its first ECO stopped after three rounds on one
 net that the ECO's own repeaters had taken from 0.673 to 0.867 ns, so the ECO
-now leaves such a net (`9cd83ba`), and the run's ECO was running again at
-this commit, with setup +0.585 ns at ss, hold +0.062 ns at ff and no pin
-over 0.75 ns after its first round. Antenna repair, the slew stage,
-sign-off, the project checks and the hand-off views of this run have not
-run yet, so no figure below comes from it unless the row says so. Release
+now leaves such a net (`9cd83ba`). The ECO's second start passed after two
+rounds, with setup +0.613 ns at ss, hold +0.059 ns at ff, every port register
+within its limit and no pin over 0.75 ns on the extracted routes, and antenna
+repair was running at this commit. The end of antenna repair, the slew
+stage, sign-off, the project checks and the hand-off views of this run have
+not run yet, so no figure below comes from it unless the row says so. Release
 1.0's views do not contain the three mends.
 
 The sixth run was not a single `make signoff` from a clean checkout of one
@@ -142,7 +143,7 @@ sign-off (see Open).
 
 - **The current RTL is not signed off.** The eighth full run (clean checkout
   of `bdd8a13`, `runs/signoff_eighth.rst`) is its first layout, and it was
-  in its ECO at this commit. The ECO now leaves nets of one or two loads
+  in antenna repair at this commit. The ECO now leaves nets of one or two loads
   whose weak driver is as slow at its own pin as at the loads (0.56 to
   0.67 ns in the eighth run's first round). The antenna diodes can still
   take such a net over the limit, and the slew stage's repeater chains would
