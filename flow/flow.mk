@@ -96,11 +96,11 @@ $(BUILD_DIR)/5_3_eco.odb: flow/correlator/eco_hold.tcl flow/correlator/droute_re
   $(BUILD_DIR)/5_2_droute.odb
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco.log flow/correlator/eco_hold.tcl
 
-$(BUILD_DIR)/5_route.odb: flow/correlator/antenna_fill.tcl flow/correlator/droute_retry.tcl $(BUILD_DIR)/5_3_eco.odb
+$(BUILD_DIR)/5_route.odb: flow/correlator/antenna_fill.tcl flow/correlator/route_session.tcl $(BUILD_DIR)/5_3_eco.odb
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_4_route.log flow/correlator/antenna_fill.tcl
 
 # Slew repair on the final routes, of what antenna repair took over the limit
-$(BUILD_DIR)/5_5_slew.odb: flow/correlator/slew_eco.tcl flow/correlator/droute_retry.tcl constraints/correlator.sdc \
+$(BUILD_DIR)/5_5_slew.odb: flow/correlator/slew_eco.tcl flow/correlator/route_session.tcl constraints/correlator.sdc \
   $(BUILD_DIR)/5_route.odb
 	$(FLOW_ENV) $(OPENROAD) -log $(BUILD_DIR)/logs/5_5_slew.log flow/correlator/slew_eco.tcl
 

@@ -1,9 +1,12 @@
 # Correlator antenna repair on the detailed routes, then fill
 source flow/common.tcl
 source flow/correlator/setup.tcl
-source flow/correlator/droute_retry.tcl
+source flow/correlator/route_session.tcl
 set_thread_count $threads
+# Each try runs in a session of its own (route_session.tcl)
+route_session_start 5_4_route flow/correlator/antenna_fill.tcl
 read_db $build_dir/5_3_eco.odb
+route_session_reopen
 read_libraries
 set_dont_use $dont_use
 set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
@@ -32,7 +35,7 @@ set diodes_before [count_diodes]
 for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   global_connect
-  detailed_route_again {*}$route_args
+  detailed_route_session {*}$route_args
 }
 set diodes_after [count_diodes]
 puts "Antenna repair after the ECO: $round rounds, diodes $diodes_before -> $diodes_after"
@@ -140,11 +143,11 @@ if {[llength $nets]} {
   }
   global_connect
   global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose
-  detailed_route_again {*}$route_args
+  detailed_route_session {*}$route_args
   for {set extra 0} {$extra < $antenna_iterations && [check_antennas]} {incr extra} {
     repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
     global_connect
-    detailed_route_again {*}$route_args
+    detailed_route_session {*}$route_args
   }
   set nets [antenna_nets]
   if {[llength $nets]} {
@@ -186,7 +189,7 @@ foreach inst [$block getInsts] {
 puts "Tie cells moved clear of diodes: $moved_ties"
 if {$moved_ties} {
   global_connect
-  detailed_route_again {*}$route_args
+  detailed_route_session {*}$route_args
 }
 
 # Fill cells close the rows after routing

@@ -10,7 +10,7 @@
 # the limit then stops the flow.
 source flow/common.tcl
 source flow/correlator/setup.tcl
-source flow/correlator/droute_retry.tcl
+source flow/correlator/route_session.tcl
 set_thread_count $threads
 set stage 5_5_slew
 set parasitics_prefix $build_dir/$stage
@@ -108,8 +108,11 @@ proc check_slews {odb label} {
   return [list $pins $setup]
 }
 
+# Each try runs in a session of its own (route_session.tcl)
+route_session_start $stage flow/correlator/slew_eco.tcl
 lassign [check_slews $build_dir/5_route.odb before] pins setup_before
 read_db $build_dir/5_route.odb
+route_session_reopen
 set block [ord::get_db_block]
 read_slow
 read_spef -corner slow ${parasitics_prefix}_before_slow.spef
@@ -284,11 +287,11 @@ if {[llength $pins]} {
   global_connect
   global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion -verbose
   file delete $report_dir/${stage}_drc.rpt
-  detailed_route_again {*}$route_args
+  detailed_route_session {*}$route_args
   for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
     repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
     global_connect
-    detailed_route_again {*}$route_args
+    detailed_route_session {*}$route_args
   }
   if {[check_antennas]} {
     fail "nets over the antenna rule after the repeaters and $round diode rounds"
@@ -324,7 +327,7 @@ if {[llength $pins]} {
   puts $report "Tie cells moved clear of diodes: $moved_ties"
   if {$moved_ties} {
     global_connect
-    detailed_route_again {*}$route_args
+    detailed_route_session {*}$route_args
   }
   if {![file exists $report_dir/${stage}_drc.rpt]} {
     fail "detailed route wrote no DRC report"
