@@ -108,6 +108,31 @@ proc check_slews {odb label} {
   return [list $pins $setup]
 }
 
+# The next larger drive of a cell (sky130_fd_sc_hd__xnor2_1 -> _2), with the same pins and not
+# barred, or NULL
+proc larger_master {master} {
+  global dont_use
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
+    return NULL
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  foreach larger {2 4 8 12 16} {
+    if {$larger <= $size} continue
+    set name $stem$larger
+    set candidate [[ord::get_db] findMaster $name]
+    if {$candidate eq "NULL"} continue
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {$barred || [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
+    return $candidate
+  }
+  return NULL
+}
+
 # Each try runs in a session of its own (route_session.tcl)
 route_session_start $stage flow/correlator/slew_eco.tcl
 lassign [check_slews $build_dir/5_route.odb before] pins setup_before
@@ -165,6 +190,7 @@ if {[llength $pins]} {
   # between its driver and its loads' centre.
   set changed_nets {}
   set repeaters {}
+  set upsized 0
   foreach net [dict keys $slew_nets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -183,6 +209,40 @@ if {[llength $pins]} {
     }
     if {![llength $loads]} {
       fail "[$net getName] has no load in the timer"
+    }
+    # A weak driver with one or two loads is slow at its own pin, and a repeater in front of the
+    # loads only adds a larger input. In the eighth full run an xnor2_1 that drives one flip-flop
+    # and a diode read 0.704 ns at its own pin, and the buf_8 that this stage put beside the loads
+    # took it to 0.756 ns. Such a driver gets the next larger drive of its cell; where the kit has
+    # none, the net is left as it is and the limit check after the route judges it.
+    set worst 0.0
+    foreach load $loads {
+      set worst [expr {max($worst, [lindex $load 3])}]
+    }
+    set driver_pin [sta_pin [$driver getName]]
+    if {[$net getSigType] eq "SIGNAL" && [llength $loads] <= 2 && $driver_pin ne "NULL"
+        && [get_property $driver_pin slew_max] >= 0.9 * $worst} {
+      set inst [$driver getInst]
+      set old_master [[$inst getMaster] getName]
+      set bigger [larger_master [$inst getMaster]]
+      if {$bigger eq "NULL"} {
+        puts $report [format "left %s, its driver %s (%s) gives %.3f ns at its own pin and has no larger drive" \
+                        [$net getName] [$inst getName] $old_master [get_property $driver_pin slew_max]]
+        continue
+      }
+      $inst swapMaster $bigger
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net ne "NULL" && ![$pin_net isSpecial] && [$pin_net getSigType] in {SIGNAL CLOCK}} {
+          lappend changed_nets $pin_net
+        }
+      }
+      incr upsized
+      puts $report [format "resized %s from %s to %s on %s: %.3f ns at its own pin, %.3f ns at the loads" \
+                      [$inst getName] $old_master [$bigger getName] [$net getName] \
+                      [get_property $driver_pin slew_max] $worst]
+      continue
     }
     if {[$net getSigType] eq "CLOCK"} {
       set sum_x 0
@@ -296,7 +356,8 @@ if {[llength $pins]} {
   if {[check_antennas]} {
     fail "nets over the antenna rule after the repeaters and $round diode rounds"
   }
-  puts $report "Repeaters: $repeater_count on [dict size $slew_nets] nets; $round diode rounds after them"
+  puts $report "Repeaters: $repeater_count on [dict size $slew_nets] nets, drivers resized: $upsized;\
+                $round diode rounds after them"
 
   # A diode can take the free site that a tie cell keeps on each side (antenna_fill.tcl)
   set held {}
