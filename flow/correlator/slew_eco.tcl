@@ -224,10 +224,11 @@ if {[llength $pins]} {
         && [get_property $driver_pin slew_max] >= 0.9 * $worst} {
       set inst [$driver getInst]
       set old_master [[$inst getMaster] getName]
+      set driver_slew [get_property $driver_pin slew_max]
       set bigger [larger_master [$inst getMaster]]
       if {$bigger eq "NULL"} {
         puts $report [format "left %s, its driver %s (%s) gives %.3f ns at its own pin and has no larger drive" \
-                        [$net getName] [$inst getName] $old_master [get_property $driver_pin slew_max]]
+                        [$net getName] [$inst getName] $old_master $driver_slew]
         continue
       }
       $inst swapMaster $bigger
@@ -240,8 +241,7 @@ if {[llength $pins]} {
       }
       incr upsized
       puts $report [format "resized %s from %s to %s on %s: %.3f ns at its own pin, %.3f ns at the loads" \
-                      [$inst getName] $old_master [$bigger getName] [$net getName] \
-                      [get_property $driver_pin slew_max] $worst]
+                      [$inst getName] $old_master [$bigger getName] [$net getName] $driver_slew $worst]
       continue
     }
     if {[$net getSigType] eq "CLOCK"} {
