@@ -20,4 +20,6 @@ write_abstract_lef -bloat_occupied_layers $build_dir/6_final.lef
 
 # Constraints, all modes in one file
 file copy -force $sdc_file $build_dir/6_final.sdc
+# file copy keeps the source's date, which would leave the stage's targets older than its inputs
+file mtime $build_dir/6_final.sdc [clock seconds]
 puts "Wrote $build_dir/6_final.odb, .def, .v, .lef and .sdc"
