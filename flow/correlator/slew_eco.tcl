@@ -71,6 +71,30 @@ if {[info exists ::env(SLEW_CHECK_ODB)]} {
   foreach {pin slew} [slew_pins $threshold] {
     puts $file "slew $pin $slew"
   }
+  # Nets that the extraction finds open: a driver whose loads are only partly annotated. (Drivers
+  # without any annotation are listed apart by the timer and include unloaded macro outputs; sign-off
+  # judges those.)
+  tee -variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp -line {^Found (\d+) partially unannotated drivers\.$} $annotation -> partial]} {
+    fail "no count of partially annotated drivers in the timer's report"
+  }
+  set section [lindex [regexp -inline {partially unannotated drivers\.\n(.*)$} $annotation] 1]
+  set drivers [regexp -all -inline -line {^ (\S+)$} $section]
+  if {[llength $drivers] / 2 != $partial} {
+    fail "read [expr {[llength $drivers] / 2}] of $partial partially annotated drivers"
+  }
+  foreach {line driver} $drivers {
+    puts $file "open [get_full_name [get_nets -of_objects [get_pins $driver]]]"
+  }
+  # Pins over their Liberty capacitance limit at ss
+  tee -variable report {report_check_types -max_capacitance -violators -no_line_splits -scenes slow -digits 4}
+  set caps [regexp -all -inline -line {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$} $report]
+  if {[llength $caps] / 5 != [regexp -all -line {\(VIOLATED\)$} $report]} {
+    fail "read [expr {[llength $caps] / 5}] of [regexp -all -line {\(VIOLATED\)$} $report] capacitance violators"
+  }
+  foreach {line pin limit cap slack} $caps {
+    puts $file "cap $pin $cap"
+  }
   puts $file [format "worst_setup %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
   close $file
   exit 0
@@ -91,11 +115,17 @@ proc check_slews {odb label} {
     fail "slew check $label failed, see $build_dir/logs/${stage}_$label.log: $message"
   }
   set pins {}
+  set opens {}
+  set caps {}
   set setup ""
   set file [open $out]
   while {[gets $file line] >= 0} {
     if {[regexp {^slew (\S+) (\S+)$} $line -> pin slew]} {
       lappend pins $pin $slew
+    } elseif {[regexp {^open (\S+)$} $line -> net]} {
+      lappend opens $net
+    } elseif {[regexp {^cap (\S+) (\S+)$} $line -> pin cap]} {
+      lappend caps $pin $cap
     } elseif {[regexp {^worst_setup (\S+)$} $line -> setup]} {
     } else {
       fail "unread line in $out: $line"
@@ -105,7 +135,7 @@ proc check_slews {odb label} {
   if {$setup eq ""} {
     fail "no worst setup slack in $out"
   }
-  return [list $pins $setup]
+  return [list $pins $setup $opens $caps]
 }
 
 # The next larger drive of a cell (sky130_fd_sc_hd__xnor2_1 -> _2), with the same pins and not
@@ -135,7 +165,7 @@ proc larger_master {master} {
 
 # Each try runs in a session of its own (route_session.tcl)
 route_session_start $stage flow/correlator/slew_eco.tcl
-lassign [check_slews $build_dir/5_route.odb before] pins setup_before
+lassign [check_slews $build_dir/5_route.odb before] pins setup_before opens caps
 read_db $build_dir/5_route.odb
 route_session_reopen
 set block [ord::get_db_block]
@@ -150,8 +180,14 @@ foreach {pin slew} $pins {
 }
 flush $report
 puts "Pins over $threshold ns at ss: [expr {[llength $pins] / 2}]"
+puts $report "Open nets in the extraction: [llength $opens] [join $opens {, }]"
+puts $report "Pins over their capacitance limit at ss: [expr {[llength $caps] / 2}]"
+foreach {pin cap} $caps {
+  puts $report [format "  %-70s %.4f pF" $pin $cap]
+}
+flush $report
 
-if {[llength $pins]} {
+if {[llength $pins] || [llength $opens] || [llength $caps]} {
   # Nets of the pins, the macro pins' own limit aside
   set slew_nets {}
   foreach {name slew} $pins {
@@ -166,6 +202,30 @@ if {[llength $pins]} {
     # The SRAM pin drivers' nets are dont_touch and stay as placed
     if {[$net isDoNotTouch]} continue
     dict set slew_nets $net 1
+  }
+  # A driver over its capacitance limit gets one repeater beside it for all its loads. In the eighth
+  # full run two corner-turn SRAM outputs (dout1) read 37.5 and 35.9 fF against the Liberty's
+  # 27.56 fF, with the antenna diodes on their routes; their nets leave the slew repair.
+  set cap_nets {}
+  foreach {name cap} $caps {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      fail "no pin $name in the timer"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      fail "no net to repair on $name, or its net is dont_touch"
+    }
+    dict set cap_nets $net 1
+    dict unset slew_nets $net
+  }
+  set open_nets {}
+  foreach name $opens {
+    set net [sta::sta_to_db_net [get_nets -quiet $name]]
+    if {$net eq "NULL"} {
+      fail "no net $name to route anew"
+    }
+    lappend open_nets $net
   }
   remove_fillers
   set_routing_layers -signal met1-$signal_top_layer -clock met3-$signal_top_layer
@@ -191,6 +251,55 @@ if {[llength $pins]} {
   set changed_nets {}
   set repeaters {}
   set upsized 0
+  set repeater_count_cap 0
+  # An open net loses its wires, and one of its pins is disconnected and connected again, which
+  # marks it for the incremental global route: the guides kept in the database can be older than the
+  # net. In the eighth full run, the antenna stage's second try routed fanout_net_1_6 anew from the
+  # guides that it had kept after the first try stopped at one of its pins (DRT-1231), and the
+  # router connected the driver to one of the net's 31 loads with no violation reported.
+  foreach net $open_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    lappend changed_nets $net
+    puts $report "open net [$net getName] routed anew from new global routes"
+  }
+  # One repeater beside each driver over its capacitance limit, just outside a macro's edge
+  foreach net [dict keys $cap_nets] {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    lassign [$driver getAvgXY] found x y
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set row [dbu 2.72]
+      set distances [list [expr {$x - [$box xMin]}] left [expr {[$box xMax] - $x}] right \
+                          [expr {$y - [$box yMin]}] bottom [expr {[$box yMax] - $y}] top]
+      switch [lindex [lsort -integer -stride 2 -index 0 $distances] 1] {
+        left   { set x [expr {[$box xMin] - 2 * $row}] }
+        right  { set x [expr {[$box xMax] + 2 * $row}] }
+        bottom { set y [expr {[$box yMin] - $row}] }
+        top    { set y [expr {[$box yMax] + $row}] }
+      }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      set pin [sta_pin [$iterm getName]]
+      if {$pin ne "NULL"} {
+        lappend loads $pin
+      }
+    }
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $final_repeater -net [get_nets [$net getName]] \
+                                       -load_pins $loads -location [list [microns $x] [microns $y]] \
+                                       -buffer_name final_cap_ -net_name final_cap_net_]]
+    lappend changed_nets $net [[$buffer findITerm X] getNet]
+    incr repeater_count_cap
+    puts $report [format "repeater %s (%s) at (%.0f, %.0f) beside %s for %d pins" [$buffer getName] \
+                    $final_repeater [microns $x] [microns $y] [$driver getName] [llength $loads]]
+  }
   foreach net [dict keys $slew_nets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -356,7 +465,7 @@ if {[llength $pins]} {
   if {[check_antennas]} {
     fail "nets over the antenna rule after the repeaters and $round diode rounds"
   }
-  puts $report "Repeaters: $repeater_count on [dict size $slew_nets] nets, drivers resized: $upsized;\
+  puts $report "Repeaters: $repeater_count on [dict size $slew_nets] nets, drivers resized: $upsized, capacitance repeaters: $repeater_count_cap;\
                 $round diode rounds after them"
 
   # A diode can take the free site that a tie cell keeps on each side (antenna_fill.tcl)
@@ -403,7 +512,7 @@ if {[llength $pins]} {
 
   # The routed block extracted again in a check session: no pin may be over the limit
   write_db $build_dir/${stage}_edit.odb
-  lassign [check_slews $build_dir/${stage}_edit.odb after] left setup_after
+  lassign [check_slews $build_dir/${stage}_edit.odb after] left setup_after opens_after caps_after
   set over 0
   puts $report "After: [expr {[llength $left] / 2}] pins over $threshold ns at ss; worst setup at ss\
                 $setup_before ns before, $setup_after ns after"
@@ -413,9 +522,14 @@ if {[llength $pins]} {
       incr over
     }
   }
+  puts $report "After: open nets [llength $opens_after] [join $opens_after {, }];\
+                pins over their capacitance limit [expr {[llength $caps_after] / 2}] $caps_after"
   flush $report
   if {$over} {
     fail "$over pins over the slew limit of $slew_limit ns at ss after the repeaters"
+  }
+  if {[llength $opens_after] || [llength $caps_after]} {
+    fail "after the repeaters: open nets [join $opens_after {, }]; capacitance over the limit at $caps_after"
   }
   file delete $build_dir/${stage}_edit.odb
 }
