@@ -20,6 +20,10 @@ set final_slew_margin 0.05
 set final_repeater sky130_fd_sc_hd__buf_8
 set final_group_radius 300
 set final_chain_step 450
+# Sign-off allows 150 ps at tt on every clock pin. In the eighth full run seven register clock pins
+# of one leaf read 151 to 155 ps at tt in sign-off's extraction, with seven diodes on a 450 um
+# route; a leaf whose register clock pins are over this at tt gets a clock buffer.
+set final_clock_pin_slew 0.145
 set route_args [list -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 
 set threshold [expr {$slew_limit - $final_slew_margin}]
@@ -55,6 +59,40 @@ proc slew_pins {threshold} {
 # Check session: extraction at ss with the kit's cut resistances, as in the ECO, and the pins over
 # the threshold. It runs apart from the editing session, since the detailed router reads the wires
 # that OpenRCX has rewritten with diagonal segments (DRT-1010).
+# With SLEW_CHECK_CORNER=typical it extracts at tt instead and lists the register clock pins over
+# final_clock_pin_slew there, as sign-off judges them.
+if {[info exists ::env(SLEW_CHECK_ODB)] && $::env(SLEW_CHECK_CORNER) eq "typical"} {
+  read_db $::env(SLEW_CHECK_ODB)
+  foreach {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [lindex $corner_rc(typical) 0]
+  write_spef $::env(SLEW_CHECK_SPEF)
+  define_corners typical
+  read_liberty -corner typical $corner_lib(typical)
+  foreach lib $macro_libs {
+    read_liberty -corner typical $lib
+  }
+  read_spef -corner typical $::env(SLEW_CHECK_SPEF)
+  set ::clock_tree_built 1
+  read_constraints func
+  set file [open $::env(SLEW_CHECK_OUT) w]
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    incr count
+    set slew [get_property $pin slew_max]
+    if {$slew > $final_clock_pin_slew} {
+      puts $file [format "clock %s %.4f" [get_full_name $pin] $slew]
+    }
+  }
+  if {$count < 1000} {
+    fail "only $count register clock pins found"
+  }
+  puts $file "clock_pins $count"
+  close $file
+  exit 0
+}
 if {[info exists ::env(SLEW_CHECK_ODB)]} {
   read_db $::env(SLEW_CHECK_ODB)
   foreach {layer ohms} $cut_resistance {
@@ -106,22 +144,39 @@ proc check_slews {odb label} {
   set out $build_dir/logs/${stage}_$label.slews
   file delete $out
   set ::env(SLEW_CHECK_ODB) $odb
+  set ::env(SLEW_CHECK_CORNER) slow
   set ::env(SLEW_CHECK_SPEF) ${parasitics_prefix}_${label}_slow.spef
   set ::env(SLEW_CHECK_OUT) $out
   set status [catch {exec openroad -exit -no_init -no_splash -threads $threads \
                        -log $build_dir/logs/${stage}_$label.log flow/correlator/slew_eco.tcl > /dev/null 2>@1} message]
-  unset ::env(SLEW_CHECK_ODB) ::env(SLEW_CHECK_SPEF) ::env(SLEW_CHECK_OUT)
   if {$status || ![file exists $out]} {
     fail "slew check $label failed, see $build_dir/logs/${stage}_$label.log: $message"
   }
+  set ::env(SLEW_CHECK_CORNER) typical
+  set ::env(SLEW_CHECK_SPEF) ${parasitics_prefix}_${label}_typical.spef
+  set ::env(SLEW_CHECK_OUT) ${out}_typical
+  file delete ${out}_typical
+  set status [catch {exec openroad -exit -no_init -no_splash -threads $threads \
+                       -log $build_dir/logs/${stage}_${label}_typical.log flow/correlator/slew_eco.tcl > /dev/null 2>@1} message]
+  set ::env(SLEW_CHECK_CORNER) slow
+  unset ::env(SLEW_CHECK_ODB) ::env(SLEW_CHECK_SPEF) ::env(SLEW_CHECK_OUT)
+  if {$status || ![file exists ${out}_typical]} {
+    fail "clock pin check $label failed, see $build_dir/logs/${stage}_${label}_typical.log: $message"
+  }
+  exec cat ${out}_typical >> $out
   set pins {}
   set opens {}
   set caps {}
+  set clock_pins {}
+  set clock_count ""
   set setup ""
   set file [open $out]
   while {[gets $file line] >= 0} {
     if {[regexp {^slew (\S+) (\S+)$} $line -> pin slew]} {
       lappend pins $pin $slew
+    } elseif {[regexp {^clock (\S+) (\S+)$} $line -> pin slew]} {
+      lappend clock_pins $pin $slew
+    } elseif {[regexp {^clock_pins (\d+)$} $line -> clock_count]} {
     } elseif {[regexp {^open (\S+)$} $line -> net]} {
       lappend opens $net
     } elseif {[regexp {^cap (\S+) (\S+)$} $line -> pin cap]} {
@@ -132,10 +187,10 @@ proc check_slews {odb label} {
     }
   }
   close $file
-  if {$setup eq ""} {
-    fail "no worst setup slack in $out"
+  if {$setup eq "" || $clock_count eq ""} {
+    fail "no worst setup slack or no clock pin count in $out"
   }
-  return [list $pins $setup $opens $caps]
+  return [list $pins $setup $opens $caps $clock_pins]
 }
 
 # The next larger drive of a cell (sky130_fd_sc_hd__xnor2_1 -> _2), with the same pins and not
@@ -165,7 +220,7 @@ proc larger_master {master} {
 
 # Each try runs in a session of its own (route_session.tcl)
 route_session_start $stage flow/correlator/slew_eco.tcl
-lassign [check_slews $build_dir/5_route.odb before] pins setup_before opens caps
+lassign [check_slews $build_dir/5_route.odb before] pins setup_before opens caps clock_pins
 read_db $build_dir/5_route.odb
 route_session_reopen
 set block [ord::get_db_block]
@@ -180,6 +235,10 @@ foreach {pin slew} $pins {
 }
 flush $report
 puts "Pins over $threshold ns at ss: [expr {[llength $pins] / 2}]"
+puts $report "Register clock pins over $final_clock_pin_slew ns at tt: [expr {[llength $clock_pins] / 2}]"
+foreach {pin slew} $clock_pins {
+  puts $report [format "  %-70s %.4f" $pin $slew]
+}
 puts $report "Open nets in the extraction: [llength $opens] [join $opens {, }]"
 puts $report "Pins over their capacitance limit at ss: [expr {[llength $caps] / 2}]"
 foreach {pin cap} $caps {
@@ -187,7 +246,7 @@ foreach {pin cap} $caps {
 }
 flush $report
 
-if {[llength $pins] || [llength $opens] || [llength $caps]} {
+if {[llength $pins] || [llength $opens] || [llength $caps] || [llength $clock_pins]} {
   # Nets of the pins, the macro pins' own limit aside
   set slew_nets {}
   foreach {name slew} $pins {
@@ -201,6 +260,15 @@ if {[llength $pins] || [llength $opens] || [llength $caps]} {
     }
     # The SRAM pin drivers' nets are dont_touch and stay as placed
     if {[$net isDoNotTouch]} continue
+    dict set slew_nets $net 1
+  }
+  # A clock leaf with register clock pins over final_clock_pin_slew at tt gets one clock buffer halfway
+  # to its loads, as any clock net over the threshold does
+  foreach {name slew} $clock_pins {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+      fail "clock pin $name is on no clock net that this stage may change"
+    }
     dict set slew_nets $net 1
   }
   # A driver over its capacitance limit gets one repeater beside it for all its loads. In the eighth
@@ -512,7 +580,7 @@ if {[llength $pins] || [llength $opens] || [llength $caps]} {
 
   # The routed block extracted again in a check session: no pin may be over the limit
   write_db $build_dir/${stage}_edit.odb
-  lassign [check_slews $build_dir/${stage}_edit.odb after] left setup_after opens_after caps_after
+  lassign [check_slews $build_dir/${stage}_edit.odb after] left setup_after opens_after caps_after clock_after
   set over 0
   puts $report "After: [expr {[llength $left] / 2}] pins over $threshold ns at ss; worst setup at ss\
                 $setup_before ns before, $setup_after ns after"
@@ -528,8 +596,10 @@ if {[llength $pins] || [llength $opens] || [llength $caps]} {
   if {$over} {
     fail "$over pins over the slew limit of $slew_limit ns at ss after the repeaters"
   }
-  if {[llength $opens_after] || [llength $caps_after]} {
-    fail "after the repeaters: open nets [join $opens_after {, }]; capacitance over the limit at $caps_after"
+  puts $report "After: register clock pins over $final_clock_pin_slew ns at tt: $clock_after"
+  if {[llength $opens_after] || [llength $caps_after] || [llength $clock_after]} {
+    fail "after the repeaters: open nets [join $opens_after {, }]; capacitance over the limit at $caps_after;\
+          clock pins over $final_clock_pin_slew ns at $clock_after"
   }
   file delete $build_dir/${stage}_edit.odb
 }
