@@ -22,8 +22,11 @@ set final_group_radius 300
 set final_chain_step 450
 # Sign-off allows 150 ps at tt on every clock pin. In the eighth full run seven register clock pins
 # of one leaf read 151 to 155 ps at tt in sign-off's extraction, with seven diodes on a 450 um
-# route; a leaf whose register clock pins are over this at tt gets a clock buffer.
-set final_clock_pin_slew 0.145
+# route; a leaf whose register clock pins are over this at tt gets a clock buffer. This stage's tt
+# extraction read 154.5 ps where sign-off read 154.6 ps, so the margin is small: a clock buffer adds
+# about 0.1 ns to the leaf's registers, and two leaves at 145 to 147 ps, inside sign-off's limit,
+# are left as they are.
+set final_clock_pin_slew 0.148
 set route_args [list -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 
 set threshold [expr {$slew_limit - $final_slew_margin}]
