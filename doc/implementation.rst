@@ -163,10 +163,10 @@ stage reads the previous stage's database and writes its own under
    * - the hold, port-register and slew ECO on the detailed routes (antenna repair first only with ``eco_antennas_first``, off)
      - ``flow/correlator/eco_hold.tcl``
      - ``5_3_eco.odb``
-   * - antenna repair of the ECO's routes, tie cells cleared of diodes, fill
+   * - antenna repair of the ECO's routes, tie cells cleared of diodes, fill; each try in a session of its own (``flow/correlator/route_session.tcl``)
      - ``flow/correlator/antenna_fill.tcl``
      - ``5_route.odb``
-   * - slew repair of what antenna repair took over the limit, on the final routes
+   * - slew repair of what antenna repair took over the limit, on the final routes; open nets, pins over their capacitance limit and register clock pins over 148 ps at tt
      - ``flow/correlator/slew_eco.tcl``
      - ``5_5_slew.odb``
    * - fill, final netlist, DEF, GDS, LEF abstract
@@ -473,6 +473,40 @@ diodes, fills, extracts the result in a new session and stops on any pin
 over the limit or any router violation. On the sixth run's routed database
 a first form, which left the diodes on the driver's net, kept the long
 route there and read 0.787 ns at the diodes.
+
+The antenna and slew stages route a change on the routed block, and the
+router can stop there with DRT-1231 (a pin without an access point) on a
+net that the change did not touch. A second route in the same session
+starts from the stopped route's partial state: in the eighth full run it
+kept 3,014 violations through 40 passes. Each try of the two stages is
+therefore a session of its own (``route_session.tcl``): a route that stops
+with DRT-1231 names the pin's net and ends the session, and the next try
+starts from the stage's input database with that net's wires destroyed. The
+router then routes the net from the guides kept in the database, which can
+be older than the net: in the eighth run it joined the driver of
+``fanout_net_1_6`` to one of its 31 loads and reported no violation.
+
+The slew stage's check therefore also lists what else antenna repair and
+the stage's own routes can break, and repairs it in the same round:
+
+- nets that the extraction annotates only in part (open): their wires are
+  destroyed and one pin is disconnected and connected again, which gives
+  them new global routes;
+- pins over their Liberty capacitance limit at ss: a buf_8 beside the driver,
+  just outside the edge of a macro (two corner-turn SRAM outputs at 37.5 and
+  35.9 fF against 27.56 fF in the eighth run);
+- register clock pins over 148 ps at tt, from a second check session
+  extracted at tt (sign-off allows 150 ps): the leaf gets a clkbuf_16
+  halfway to its loads. In the eighth run one host-bridge leaf, a clkbuf_16
+  450 um from its seven registers with seven diodes on the route, read
+  154.5 ps in this check and 154.6 ps at sign-off. The margin is small on
+  purpose, since a clock buffer moves the leaf's registers by about 0.1 ns.
+- a weak driver of one or two loads that is as slow at its own pin as at the
+  loads: the same cell with the next larger drive, since a repeater beside
+  the loads only adds a larger input (an xnor2_1 went from 0.704 to
+  0.756 ns that way in the eighth run).
+
+Any of these left after the route stops the flow.
 
 Routing only the changed nets again kept 318 shorts (with wider drivers)
 and then 204 (15 repeaters, 6 hold cells, 6 clock delay cells) through 40
