@@ -82,10 +82,10 @@ run (``+test=NAME``) or flow run that covers each one.
      - medium
      - Pin registers per pin group inside the wrapper. Placement drives each
        address pin from a buffer and two inverters beside the pin, which give
-       0.038 to 0.040 ns at ss at the eighth run's placement and stay
-       within 0.04 ns on its extracted detailed routes. The mask pins are tied.
-       Flow and sign-off read the macro Liberty with its limit, and no pin is
-       waived.
+       0.038 to 0.040 ns at ss at the eighth run's placement; its sign-off
+       found no address pin over 0.04 ns at any corner (worst 0.0394 ns at
+       ss). The mask pins are tied. Flow and sign-off read the macro Liberty
+       with its limit, and no pin is waived.
      - placed-timing run, sign-off electrical check
    * - R9
      - A delay line flush with the core edge leaves its west-edge pins with no

@@ -9,15 +9,14 @@ notes give the chip team what it needs to instantiate, place, route, power and
 test it. The block's function and registers are in the specification and the
 interface specification. Only the interface is repeated here.
 
-The hand-off views of release 1.0 come from the sixth full run (clean
-checkout of ``01c9eaa``, finished at ``8e6b0ec``, run record *Sixth full
-run*), which gave SIGNOFF PASS. That layout holds the RTL of ``11d2867``.
-The RTL has since changed to mend three defects around the digitizer reset,
-and the SRAM address pins are now driven by their own chains (see SRAM views
-and estimates). The layout of the current RTL, the eighth full run, is not
-signed off yet, so the chip should take the views of the next release for
-these mends. The pins, the grid, the eight scan chains and the port budgets
-are the same in both. Figures in these notes name the run they come from.
+The hand-off views of release 1.1 come from the eighth full run (clean
+checkout of ``bdd8a13``, its last stages and sign-off at ``8daa276``, run
+record *Eighth full run*), which gave SIGNOFF PASS. That layout holds the RTL
+of ``d2ac0b2``, with the three digitizer-reset mends and the SRAM address
+chains (see SRAM views and estimates). Release 1.0 (the sixth full run, RTL
+of ``11d2867``) lacks them and is superseded. The pins, the grid, the number
+of scan chains and the port budgets are the same in both. Figures in these
+notes name the run they come from.
 
 
 Instantiation
@@ -80,8 +79,8 @@ Pins
 
 The block is 3,064.08 um wide and 2,042.72 um tall, with its origin at the
 lower-left corner. It has 148 signal pins and the two supply pins. Positions
-below are pin centres along the edge, read from the final database of the
-rebuild of ``51dcd55``. Pins on the west and east edges are met3 shapes
+below are pin centres along the edge, read from the final DEF of the eighth
+full run. Pins on the west and east edges are met3 shapes
 0.80 um deep and 0.30 um wide, and pins on the north edge are met2 shapes
 0.14 um wide and 0.485 um deep. The pin placer kept neighbouring pins at
 least two routing tracks apart, which gives the closest spacings in the table
@@ -311,10 +310,9 @@ A square of 510.68 um, a quarter of the block height, is kept out at the
 lower-right corner for the chip's process monitor. It spans x 2,553.40 to
 3,064.08 um and y 0 to 510.68 um. Inside it the block has no rows, no cells, no
 met1 rails and no signal wiring on any layer. It carries a hard placement
-blockage and obstructions on li1, met1, met2 and met3. We checked this on the
-final database of the rebuild of ``51dcd55`` (0 instances in the square, and
-no signal wire of the DEF ends in it), and the floorplan check of that run
-passes.
+blockage and obstructions on li1, met1, met2 and met3. The floorplan check
+of the eighth full run's final database passes on it: 0 cells, 0 rows, and
+no grid or signal shapes below met4 in the square.
 
 The chip owns li1 to met3 in the square, where it may place the monitor and
 route to it. Above met3 the block's grid crosses the square. 37 met4 straps
@@ -336,7 +334,7 @@ The block has one supply domain, VDD and VSS, which also feeds the SRAM macros
      - Use
      - Width (um)
      - Pitch per net (um)
-     - Placement in the rebuild of ``51dcd55``
+     - Placement in the eighth full run
    * - met1
      - rails along the standard-cell rows
      - 0.48
@@ -365,7 +363,7 @@ The block uses met5 only for these straps, and the rest of met5 over the
 block belongs to the chip. That is 12.0 um between neighbouring straps, with
 23.68 um below the lowest strap and 18.24 um above the highest. Signals of the
 block route on met1 to met4 only (0 nets above met4 in the sign-off routing
-check of the rebuild of ``51dcd55``), so the chip must not route on met4 over
+check of the eighth full run), so the chip must not route on met4 over
 the block outside the keep-out.
 
 IR drop
@@ -379,17 +377,17 @@ adds to the block's and has to fit in the chip's budget.
 .. list-table::
    :header-rows: 1
 
-   * - Rebuild of ``51dcd55``, tt, 1.8 V, sustained workload
+   * - Eighth full run, tt, 1.8 V, sustained workload
      - Figure
    * - Power
-     - 148.5 mW (estimate), about 83 mA from each rail
+     - 146.4 mW (estimate), about 81 mA from each rail
    * - Of which in the ten SRAM macros
      - 80.6 mW, 30.6 mW from the macro Liberty and 5 mW per macro added for IR
        analysis
    * - Worst static drop, VDD
      - 0.66 mV (0.037%), at u_corner_turn/u_corner_turn_bank1
    * - Worst static drop, VSS
-     - 0.71 mV (0.039%), at u_accumulator/u_accumulator_bank1
+     - 0.71 mV (0.039%), at u_accumulator/u_accumulator_bank3
 
 The block therefore uses about 1.3% of its 3% share. The power and the
 drop are estimates, because the SRAM power rests on the typical-only Liberty
@@ -401,9 +399,9 @@ Scan
 ----
 
 Every flip-flop is a mux-D scan flip-flop, stitched into eight chains after
-placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the rebuild
-of ``51dcd55`` the chains hold 11,273 flip-flops, 1,409 in chains 0 to 6 and
-1,410 in chain 7. Every chain ends on a flip-flop with a reset, so scan_out is
+placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the eighth
+full run the chains hold 11,284 flip-flops, 1,410 in chains 0, 2, 4 and 6
+and 1,411 in chains 1, 3, 5 and 7. Every chain ends on a flip-flop with a reset, so scan_out is
 known after reset in the functional mode, where it follows that flip-flop.
 
 .. list-table::
@@ -429,10 +427,10 @@ known after reset in the functional mode, where it follows that flip-flop.
 
 Because one clock reaches every register in test, the chains need no lockup
 latches, and the former crossings are timed in capture as paths of one clock.
-In both test modes the worst setup slack is +20.825 ns at ss, and hold misses
-at tt and ff on the same paths as in the functional mode (see Open items).
-The project's scan check shifts a pattern through every chain of the final
-netlist in simulation and passes on the rebuild of ``51dcd55``. No ATPG run
+In the eighth full run's sign-off the worst setup slack in both test modes
+is +20.801 ns at ss, and hold is met in every mode at every corner
+(+0.051 ns at ff). The project's scan check shifts a pattern through every
+chain of the final netlist in simulation and passes on the eighth full run. No ATPG run
 or fault coverage figure comes with the block.
 
 
@@ -472,9 +470,10 @@ checks that each macro's layout equals the kit's GDS.
 These figures rest on the typical-only view and are estimates:
 
 - setup and hold on every path that starts or ends at a macro pin. In the
-  rebuild of ``51dcd55`` the worst are +2.075 ns setup at ss (read data of
-  u_corner_turn_bank0 into its read register) and +0.068 ns hold at ff (a write
-  address into u_delay_line1).
+  eighth full run (OpenSTA with the functional constraints on sign-off's
+  extracted parasitics) the worst are +2.05 ns setup at ss (read data of
+  u_accumulator_bank2 into its read register) and +0.07 ns hold at ff (a
+  read address into u_delay_line2).
 - the power and the IR drop above.
 
 
@@ -502,21 +501,20 @@ clock-to-output figures that each model's header lists. The port budgets of
 the hand-off SDC refer to register clock pins inside the block and serve only
 the flat routed netlist.
 On the sustained workload its netlist and the final sky130 netlist give the
-same 1,072 result words in the rebuild of ``51dcd55``.
+same 1,072 result words in the eighth full run.
 
 
 Open items
 ----------
 
-The sixth full run ends with SIGNOFF PASS and no pending item: every port
-register within its limit at ss (clk_core 0.490 ns in func and 1.028 ns in
-shift and capture, clk_fab 0.101 ns, clk_dig 0.142 ns), no pin over the
-0.75 ns slew limit, hold +0.019 ns at ff and setup +0.748 ns at ss. What
-stays open:
+The eighth full run ends with SIGNOFF PASS and no pending item: every port
+register within its limit at ss (clk_core 0.317 ns in func and 1.119 ns in
+shift and capture, clk_fab 0.094 ns, clk_dig 0.229 ns), no pin over the
+0.75 ns slew limit and no SRAM address pin over 0.04 ns (worst 0.0394 ns at
+ss), hold +0.051 ns at ff and setup +0.599 ns at ss. What stays open:
 
-- The clk_core port registers in func (10 ps left of 0.5 ns at ss), hold at
-  ff (19 ps) and the clock-pin slew at tt (138.7 of 150 ps) pass with little
-  margin.
+- The clock-pin slew at tt (146.85 of 150 ps), the worst SRAM address pin
+  (0.0394 of 0.04 ns at ss) and hold at ff (51 ps) pass with little margin.
 - DRC did not check density, and the router's checker skips some
   LEF58_ENCLOSURE rules of the kit's LEF.
 - The SRAM figures listed above stay estimates while the macros have only a
@@ -524,11 +522,9 @@ stays open:
   address and mask pins, so the chip select, clock and data pins are held to
   the block's 0.75 ns, far beyond the 0.04 ns input slews that its tables
   cover, and timing through those pins is extrapolated.
-- The three digitizer-reset mends and the SRAM address chains are not yet
-  in a signed-off layout (see the first section).
-- The sixth run is not one ``make signoff`` from a clean checkout of one
-  commit: its stages ran at the commits that the run record names, and the
-  flow files of ``8e6b0ec`` are those of the release. A clean rebuild of
-  ``79e59eb`` (run record *Seventh full run*) stopped in its ECO, with the
-  clk_dig tree's root net at 1.0 ns of slew and hold 9 ps short in shift,
-  so the flow does not yet reproduce the sign-off on every rebuild.
+- The eighth run is not one ``make signoff`` from a clean checkout of one
+  commit: it started from a clean checkout of ``bdd8a13``, and its ECO,
+  antenna and slew stages ran at the later commits that the run record
+  names, each with the same scripts as at ``8daa276``. No clean rebuild of
+  one commit has yet passed sign-off, so the flow does not yet reproduce the
+  sign-off on every rebuild.

@@ -225,12 +225,12 @@ column.
      - not run
      - not recorded
      - signoff_seventh.rst
-   * - clean rebuild of bdd8a13 (eighth run; ECO again from 9cd83ba), first layout of the digitizer-reset mends and SRAM address chains
-     - ECO passed after 2 rounds (first start stopped after 3 rounds on one net at 0.867 ns, repeaters in front of a weak driver); antenna repair running
-     - +0.613 (extracted, ss, after the ECO; +0.644 before)
+   * - clean rebuild of bdd8a13 (eighth run; ECO from 9cd83ba, antenna stage from 0e65d14, slew stage, final views and sign-off at 8daa276), first layout of the digitizer-reset mends and SRAM address chains
+     - sign-off: SIGNOFF PASS (ECO, antenna and slew stages each stopped once, and a first sign-off failed on an open net, two SRAM output capacitances and one clock leaf at tt, before the flow handled them)
+     - +0.599
      - 0
-     - +0.059 (ff, after the ECO; +0.006 at tt before)
+     - +0.051 (ff)
      - 0 on every layer
-     - 0 router violations after detailed route
-     - not recorded
+     - DRC, LVS and antennas pass
+     - 714,892
      - signoff_eighth.rst

@@ -1,15 +1,15 @@
 name,figure,value
 correlator,bench_cycles_per_bin_set,5
-correlator,cell_area_um2,700262
+correlator,cell_area_um2,714892
 correlator,core_area_um2,6.15144e+06
 correlator,die_area_um2,6.25906e+06
-correlator,excepted_endpoints,1160
+correlator,excepted_endpoints,1098
 correlator,exceptions,20
-correlator,hold_slack_ns,0.019304
+correlator,hold_slack_ns,0.050687
 correlator,max_delays_ns,35
 correlator,period_ns,12.5
-correlator,power_mw,145.318
-correlator,setup_slack_ns,0.747518
-correlator,synth_cells,35474
-correlator,timed_endpoints,73798
-correlator,wire_length_um,2.5884e+06
+correlator,power_mw,146.405
+correlator,setup_slack_ns,0.59942
+correlator,synth_cells,35533
+correlator,timed_endpoints,73897
+correlator,wire_length_um,2.61869e+06

@@ -11,14 +11,19 @@ that the host reads over AHB-Lite. The block shipped on IHP SG13G2 and is
 implemented here on sky130 (sky130hd) at 80 MHz with ten SRAM macros. The same
 RTL is synthesized for IHP SG13G2 as the reference.
 
-<img src="runs/route_01c9eaa.png" width="480" alt="Routed layout of the sixth full run: delay lines along the bottom, corner-turn banks in the middle, accumulator banks along the top, keep-out at the lower right">
+<img src="runs/route_8daa276.png" width="480" alt="Final layout of the eighth full run: delay lines along the bottom, corner-turn banks in the middle, accumulator banks along the top, keep-out at the lower right">
 
-**The block as it stands in this commit is not signed off.** Release 1.0 is
-the sixth full run's layout of the RTL of `11d2867`, which gave **SIGNOFF
-PASS at correlator** (`runs/signoff_sixth.rst`). Since then the RTL has
-changed to mend three defects around the digitizer reset, and the SRAM
-address pins are held to the macro's own 0.04 ns transition limit instead of
-the block's 0.75 ns:
+**The block is signed off at this RTL.** The eighth full run
+(`runs/signoff_eighth.rst`) lays out the RTL of `d2ac0b2` and gave
+**SIGNOFF PASS at correlator** in `make signoff FLOW_THREADS=8
+SIGNOFF_RECORD=1` at `8daa276`, with no pending item. The release run on the same build
+(`signoff run signoff/correlator.toml --release`) gave **SIGNOFF PASS at
+correlator** as well, and these views are release 1.1.
+
+The RTL changed since release 1.0 (the sixth full run, RTL of `11d2867`) to
+mend three defects around the digitizer reset, and the SRAM address pins are
+now held to the macro's own 0.04 ns transition limit instead of the block's
+0.75 ns:
 
 - a digitizer reset just after a frame started could let the restarted
   stream overwrite a hop slot that the frame still read, so its integration
@@ -29,90 +34,82 @@ the block's 0.75 ns:
   only once the digitizer ran again (`8740366`);
 - every SRAM address pin is driven by a buf_8, inv_16 and clkinv_16 chain
   beside the pin, and sign-off reads the macro Liberty with its limit
-  (`c29d838`); the taps are kept out of the gcell row at the SRAM tops
-  (`00e6f5a`).
+  (`c29d838`); the worst address pin of the eighth run reads 0.0394 ns at
+  ss.
 
 The bench has a part for each of the three defects, which fails on the RTL
-of release 1.0 and passes now. The eighth full run, a clean checkout of
-`bdd8a13` built with `make final` and then `make signoff FLOW_THREADS=8
-SIGNOFF_RECORD=1`, is the layout of this RTL and flow
-(`runs/signoff_eighth.rst`). Its global route left no overflow and its
-detailed route no violation. Its first ECO stopped after three rounds on one
-net that the ECO's own repeaters had taken from 0.673 to 0.867 ns, so the ECO
-now leaves such a net (`9cd83ba`). The ECO's second start passed after two
-rounds, with setup +0.613 ns at ss, hold +0.059 ns at ff, every port register
-within its limit and no pin over 0.75 ns on the extracted routes, and antenna
-repair was running at this commit. The end of antenna repair, the slew
-stage, sign-off, the project checks and the hand-off views of this run have
-not run yet, so no figure below comes from it unless the row says so. Release
-1.0's views do not contain the three mends.
+of release 1.0 and passes now. The flow changed with the run: the taps are
+kept out of the gcell row at the SRAM tops (`00e6f5a`, no global-route
+overflow left), the ECO leaves a weak driver of one or two loads to the
+limit check (`9cd83ba`), each try of the antenna and slew stages is a
+session of its own (`0e65d14`), and the slew stage resizes such weak
+drivers, routes open nets anew and repairs pins over their capacitance
+limit and register clock pins over 148 ps at tt (`b67914c`, `04f89bb`,
+`2acaa0a`, `8daa276`).
 
-The sixth run was not a single `make signoff` from a clean checkout of one
-commit: its later stages ran at later commits on the earlier stages'
-databases. The seventh full run, a clean rebuild of `79e59eb`, stopped in its
-ECO on a detoured clk_dig root net (`runs/signoff_seventh.rst`). The eighth
-run's global route, with the taps moved, left no overflow at all.
-
-The RTL last changed at commit `d2ac0b2`. The outline is fixed in the flow's
-settings and in the locked limits: die 3,064.08 x 2,042.72 um (6.259 mm2),
-core 3,043.82 x 2,020.96 um (6.151 mm2).
+The eighth run is not a single `make signoff` from a clean checkout of one
+commit: it started from a clean checkout of `bdd8a13`, and its ECO, antenna
+and slew stages ran at the later commits that the run record names, each
+with the same scripts as at `8daa276`. A clean rebuild of `8daa276` has not
+been run. The RTL last changed at commit `d2ac0b2`. The outline is fixed in
+the flow's settings and in the locked limits: die 3,064.08 x 2,042.72 um
+(6.259 mm2), core 3,043.82 x 2,020.96 um (6.151 mm2).
 
 ## Targets and results
 
-The figures come from the sixth full run's sign-off at `8e6b0ec`
-(`runs/signoff_sixth.rst`, recorded in `runs/signoff.csv`), unless the row
-names another run. Figures marked *estimate* rest on the SRAM macros'
-typical-only Liberty view: every timing path through a macro, the macros'
-power (5 mW each, as the specification sets for IR analysis) and the IR
-drop.
+The figures come from the eighth full run's sign-off at `8daa276`
+(`runs/signoff_eighth.rst`, recorded in `runs/signoff.csv`) and its project
+checks and hand-off views, unless the row names another run. Figures marked
+*estimate* rest on the SRAM macros' typical-only Liberty view: every timing
+path through a macro, the macros' power (5 mW each, as the specification
+sets for IR analysis) and the IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, func, shift and capture | >= 0 ns at 12.5 ns | +0.748 ns (*estimate* where a path touches a macro) | `make signoff` |
-| Hold, every mode at ss, tt and ff | >= 0 ns | +0.019 ns at ff (shift and capture; +0.030 ns in func), +0.070 ns at tt, +0.216 ns at ss (*estimate* where a path touches a macro) | `make signoff` |
-| Slew, capacitance, fanout | 0.75 ns slew, 0.04 ns at the SRAM address and mask pins | sixth run: 0 pins over 0.75 ns; worst 0.615 ns at ss on an SRAM address pin, then waived to 0.75 ns. Eighth run: no SRAM address or mask pin over 0.04 ns at any corner on the extracted detailed routes (own OpenSTA check, not sign-off) | `make signoff`; eighth run |
-| Port-register skew | 0.5 ns clk_core, 0.6 ns clk_fab (1.5 ns on the 50 ns test clock) | clk_core 0.490 ns, clk_fab 0.101 ns and clk_dig 0.142 ns at ss in func; clk_core 1.028 ns at ss in shift and capture | `make signoff` |
-| Clock-pin slew, typical | 150 ps | 138.7 ps, 0 of 11,273 pins over | `make signoff` |
-| Clock insertion delay | (report) | mean register arrival at ss: clk_core 4.76 ns, clk_fab 3.58 ns, clk_dig 3.42 ns (2.68, 1.96 and 1.89 ns at tt) | `make signoff` |
-| DRC, LVS, antennas, routing | clean | all pass; met1 to met4 for signals, 0 router violations, 510,399 instances compared in LVS | `make signoff` |
+| Setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, func, shift and capture | >= 0 ns at 12.5 ns | +0.599 ns in func (AHB read data output; +0.665 ns register to register), +20.801 ns in shift and capture (*estimate* where a path touches a macro) | `make signoff` |
+| Hold, every mode at ss, tt and ff | >= 0 ns | +0.051 ns at ff, +0.099 ns at tt, +0.276 ns at ss (*estimate* where a path touches a macro) | `make signoff` |
+| Slew, capacitance, fanout | 0.75 ns slew, 0.04 ns at the SRAM address and mask pins | 0 pins over at any corner; worst 0.0394 ns at ss on an SRAM address pin (`u_corner_turn_bank0` `addr1[5]`); worst capacitance 26.61 fF of 27.56 fF at an SRAM output | `make signoff` |
+| Port-register skew | 0.5 ns clk_core, 0.6 ns clk_fab (1.5 ns on the 50 ns test clock) | clk_core 0.317 ns, clk_fab 0.094 ns and clk_dig 0.229 ns at ss in func; clk_core 1.119 ns at ss in shift and capture | `make signoff` |
+| Clock-pin slew, typical | 150 ps | 146.85 ps, 0 of 11,284 pins over | `make signoff` |
+| Clock insertion delay | (report) | mean register arrival at ss: clk_core 4.76 ns, clk_fab 3.82 ns, clk_dig 3.00 ns (2.68, 2.08 and 1.65 ns at tt) | `make signoff` |
+| DRC, LVS, antennas, routing | clean | all pass; met1 to met4 for signals, 0 router violations, 0 opens, 503,894 instances compared in LVS | `make signoff` |
 | Static IR drop | 3% per rail | 0.037% on VDD, 0.039% on VSS (*estimate*) | `make signoff` |
-| Power | (report) | 145.3 mW on the workload at tt, of it 80.6 mW in the macros (*estimate*) | `make signoff` |
-| Equivalence and RTL check | pass | pass (rtl: 33 of 34,023 compare points checked on random cycles only, 0 differences in 64 runs of 20,000 cycles) | `make signoff` |
-| Clock-domain crossings, structure | pass | pass (750 crossings) | `make signoff` |
+| Power | (report) | 146.4 mW on the workload at tt, of it 80.6 mW in the macros (*estimate*) | `make signoff` |
+| Equivalence and RTL check | pass | pass (rtl: 31 of 34,056 compare points checked on random cycles only, 0 differences in 64 runs of 20,000 cycles) | `make signoff` |
+| Clock-domain crossings, structure | pass | pass (822 crossings) | `make signoff` |
 | Sustained throughput | 5.0 core cycles per bin set | 5.00 | bench `+test=workload` |
-| Bench against the reference model | every run passes | bench check: 17 of 17 items pass; on the current RTL and bench also 17 of 17 | `make signoff`; `make function` at `40114d2` |
-| Coverage, lines and branches | 90% | 99.74% and 99.26%, no exclusion; current RTL 99.75% and 99.28% | `make signoff`; `make function` at `40114d2` |
-| Mutants | 85%, and 70% in control | 27 of 30 (90%), control 18 of 20 (90%); current RTL 27 of 30, control 19 of 20 (95%) | `make signoff`; `make function` at `40114d2` |
-| IHP reference: same RTL on SG13G2 | synthesizes, bench passes | lock, design, size, bench and coverage pass (76,868 cells); on the current RTL also (76,866 cells) | `signoff run signoff/correlator_ihp.toml` in `make signoff`; current RTL at `40114d2` |
+| Bench against the reference model | every run passes | 17 of 17 items pass; gate-level bench 24 of 24 on the final netlist | `make signoff` |
+| Coverage, lines and branches | 90% | 99.75% and 99.28%, no exclusion | `make signoff` |
+| Mutants | 85%, and 70% in control | 27 of 30 (90%), control 19 of 20 (95%) | `make signoff` |
+| IHP reference: same RTL on SG13G2 | synthesizes, bench passes | lock, design, size, bench (17 of 17) and coverage pass (76,866 cells) | `signoff run signoff/correlator_ihp.toml` in `make signoff` |
 | IHP and sky130 netlists give equal spectra | bit-identical | 1,072 of 1,072 workload words equal (final sky130 netlist against the IHP synthesis) | `make project-checks` |
-| Placed standard cells | about 38,000 | 48,382 (43,996 logic, 1,254 ties, 3,132 antenna diodes), taps and fill not counted; 35,474 synthesized | `make project-checks` |
-| Outline | 1.5:1, 46% utilization | 3,064.08 x 2,042.72 um, 46.14% routed | `make project-checks` |
+| Placed standard cells | about 38,000 | 48,817 (44,812 logic, 1,254 ties, 2,751 antenna diodes), taps and fill not counted; 35,533 synthesized | `make project-checks` |
+| Outline | 1.5:1, 46% utilization | 3,064.08 x 2,042.72 um, 46.38% routed | `make project-checks` |
 | Keep-out | lower-right square, a quarter of the height | 510.68 um, no cells, rows, grid shapes or signal shapes below met4 | `make project-checks` |
-| Pin sides, macro orientation and spacing, signal layers | as specified | all met | `make project-checks` |
-| Scan | eight chains, balanced within one flip-flop | 8 chains of 1,409 and 1,410, every chain returns its pattern on the final netlist | `make project-checks` |
+| Pin sides, macro orientation and spacing, signal layers | as specified | all met (closest macro 50.00 um from the core edge) | `make project-checks` |
+| Scan | eight chains, balanced within one flip-flop | 8 chains of 1,410 and 1,411 (11,284 flip-flops), every chain returns its pattern on the final netlist | `make project-checks` |
 | Four-state reset | no control output unknown after each reset | 44 of 44 | `make project-checks` |
-| Hand-off views | built and checked | GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, RTL lists, IHP netlist; every view check passes (abstract; 248 port arcs of each model within tolerance, 5 not compared; each SPEF annotates every driver with a load among 51,195 nets) | `make handoff handoff-check` |
+| Hand-off views | built and checked | GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, RTL lists, IHP netlist; every view check passes (abstract; 248 port arcs of each model within tolerance, 5 not compared; each SPEF annotates every driver with a load among 52,015 nets) | `make handoff handoff-check` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the sixth full run's block: SIGNOFF PASS at `correlator`, the
-project checks passing, and the hand-off views built and checked from its
-final database (manifest: commit `8e6b0ec`). `signoff run signoff/correlator.toml --release`
-on that build, which admits nothing open and compares the figures with the
-row in `runs/signoff.csv`, gave **SIGNOFF PASS at correlator** (30 checks
-passed, the record check among them; frozen, rebuilt, levels and faults do
-not apply).
+Release 1.1 is the eighth full run's block: SIGNOFF PASS at `correlator`,
+the project checks passing, and the hand-off views built and checked from
+its final database (manifest: the commit that records this run's row in
+`runs/signoff.csv`, whose flow is that of `8daa276`). `signoff run
+signoff/correlator.toml --release` on that build, which admits nothing open
+and compares the figures with the row in `runs/signoff.csv`, gave **SIGNOFF
+PASS at correlator** (30 checks passed, the record check among them with 16
+of 16 items; frozen, rebuilt, levels and faults do not apply).
 
 The IHP reference cannot pass a release run: such a run admits no `--only`,
 and it fails the checks that need a layout or a final netlist, which the
-requirements do not give the reference (on the fifth run's IHP synthesis it
-passed six checks, lock, design, size, bench, coverage and mutants, and
-failed 23, among them the record row that only a recorded run writes). In
-every `make signoff` the reference's own checks (lock, design, size, bench
-and coverage) run and pass, and the project's spectra check compares its
-netlist with the final sky130 netlist.
+requirements do not give the reference. In every `make signoff` the
+reference's own checks (lock, design, size, bench and coverage) run and
+pass, and the project's spectra check compares its netlist with the final
+sky130 netlist.
 
-Release 1.0 holds:
+Release 1.1 holds:
 
 - the sky130 GDS and the LEF abstract, with the keep-out left open on met1 to
   met3 for the chip's process monitor and met5 obstructed only on the grid's
@@ -126,7 +123,7 @@ Release 1.0 holds:
 - a manifest of the views with the commit and build they came from.
 
 `make signoff` builds and signs off the block from a clean checkout (about
-four hours on 8 threads), `make handoff` then builds the views into
+four to five hours on 8 threads), `make handoff` then builds the views into
 `build/correlator/handoff/` from the final database, and `make handoff-check`
 checks each one: the GDS holds every cell's layout, the abstract reads back
 with the database's 150 pins, sides and layers, the SPEF annotates every
@@ -134,28 +131,21 @@ loaded net, and the models' port arcs stay within 50 ps or 5% of flat
 extracted timing. `make test-handoff` shows each check failing on a bad
 view. The integration notes are in `doc/integration.rst`.
 
-**What release 1.0 does not have**: the three digitizer-reset mends and the
-SRAM address chains, which the eighth full run lays out, and a `make signoff`
-and hand-off run from one clean checkout of the released commit that passes
-sign-off (see Open).
+Release 1.0, the sixth full run's layout of the RTL of `11d2867` (SIGNOFF
+PASS and a release run at `8e6b0ec`, `runs/signoff_sixth.rst`), lacks the
+three digitizer-reset mends and the SRAM address chains, and is superseded.
 
 ## Open
 
-- **The current RTL is not signed off.** The eighth full run (clean checkout
-  of `bdd8a13`, `runs/signoff_eighth.rst`) is its first layout, and it was
-  in antenna repair at this commit. The ECO now leaves nets of one or two loads
-  whose weak driver is as slow at its own pin as at the loads (0.56 to
-  0.67 ns in the eighth run's first round). The antenna diodes can still
-  take such a net over the limit, and the slew stage's repeater chains would
-  meet the same weak drivers; no run has shown either yet.
-  No clean rebuild has yet passed sign-off: the seventh full run (clean
+- No clean rebuild of one commit has yet passed sign-off. The eighth run
+  (`runs/signoff_eighth.rst`) reached SIGNOFF PASS with its later stages run
+  at later commits: its ECO, antenna stage and slew stage each stopped once,
+  and a first sign-off failed on three items, each on a cause that the flow
+  now handles. The seventh full run (clean
   checkout of `79e59eb`, `runs/signoff_seventh.rst`) stopped in its ECO on a
-  clk_dig root net that global routing had detoured around the overflowed
-  gcell row at the delay-line SRAM tops, and the ECO neither resizes a clock
-  driver nor repeats a clock net above the sink leaves. With the taps kept
-  out of that row the eighth run's global route left no overflow. Two clean
-  syntheses of one commit give netlists 700 to 1,000 lines apart (ABC's pin
-  order), so rebuilds place and route differently.
+  detoured clk_dig root net. Two clean syntheses of one commit give netlists
+  700 to 1,000 lines apart (ABC's pin order), so rebuilds place and route
+  differently.
 - The macro Liberty gives its 0.04 ns transition limit only to the SRAM
   address and mask pins. The chip select, clock and data pins are held to
   the block's 0.75 ns and read up to 0.72 ns at ss at the eighth run's
@@ -166,23 +156,29 @@ sign-off (see Open).
   over 3 to 10 samples into hop 43 and accepts either outcome that the
   specification allows; frame 41 had started in 4 of the 8 phases with the
   bench's seed.
-- Thin margins in the sixth run: the clk_core port registers at ss in func
-  have 10 ps left (0.490 of 0.5 ns, `u_window/slope_write_generation[1]`),
-  hold at ff 19 ps, and the clock-pin slew at tt 11 ps (138.7 of 150 ps).
-  All pass; a rebuild can move them either way.
+- Thin margins in the eighth run: the clock-pin slew at tt has 3 ps left
+  (146.85 of 150 ps; the slew stage repairs a leaf only above 148 ps, since
+  a clock buffer moves its registers by about 0.1 ns), the worst SRAM
+  address pin 0.6 ps (0.0394 of 0.04 ns at ss), and hold at ff 51 ps. All
+  pass; a rebuild can move them either way.
 - The slew stage routes only the changed nets again. On the sixth run that
-  converged (4 repeaters; 40, 9 and 7 violations in the router's passes, then 0); on the clean
+  converged (4 repeaters; 40, 9 and 7 violations in the router's passes, then 0), and on the
+  eighth (16 cells; 202, 36, 36, then 0); on the clean
   rebuild of `9c5baf4` an incremental route of 27 ECO cells kept 204 shorts,
   which is why the ECO routes the whole block anew. The stage stops on any
   router violation.
 - The antenna step that gives a net diodes of its own also puts them beside
   diodes already on the net (6 of 13 in the sixth run), where they only add
   capacitance.
-- The ECO's slew stop has not yet been seen to act on a real database; the
-  seventh run's ECO stopped on hold first.
-- `antenna_fill.tcl` still routes again in the same session after
-  DRT-1231, which started from the failed route's partial state when tried
-  in the ECO stage; no full run has met DRT-1231 there.
+- The slew stage's clock-pin check extracts at tt itself and read 154.5 ps
+  where sign-off read 154.6 ps on the eighth run; it is the stage's own
+  check, not sign-off's, and its agreement has been seen on that one leaf.
+- A route try that stops with DRT-1231 leaves the next try to route the
+  named net from the guides kept in the database, which can be older than
+  the net: in the eighth run the antenna stage's second try left
+  `fanout_net_1_6` open with no router violation. The slew stage now finds
+  such a net in its extraction and routes it anew from new global routes;
+  the antenna stage itself does not check for opens.
 - Every figure through the SRAM macros is an estimate, since their Liberty is
   typical only, and so are the macros' power and the IR drop.
 - The DRC check notes that it checked no density and did not look inside the
@@ -233,15 +229,15 @@ kits in `$PDK_ROOT` with OpenROAD-flow-scripts' platform files in
 | `make bench` | `signoff run signoff/correlator.toml --only lock,design,bench` |
 | `make synth floorplan place cts route final` | the implementation flow by stage (`flow/flow.mk`), each stage saving its database; `route` includes the hold ECO on the detailed routes, antenna repair and the slew stage |
 | `make synth-ihp` | the IHP SG13G2 reference synthesis |
-| `make signoff` | every stage to GDS, ECO included, then `signoff run signoff/correlator.toml` in every mode and corner, the IHP reference's configuration, and `make project-checks`; `SIGNOFF_RECORD=1` records the figures, `SIGNOFF_RELEASE=1` judges by the release bars; it runs for three to four hours and stays out of CI |
+| `make signoff` | every stage to GDS, ECO included, then `signoff run signoff/correlator.toml` in every mode and corner, the IHP reference's configuration, and `make project-checks`; `SIGNOFF_RECORD=1` records the figures, `SIGNOFF_RELEASE=1` judges by the release bars; it runs for four to five hours and stays out of CI |
 | `make project-checks` | floorplan targets on the routed database, scan shift, four-state reset, IHP against sky130 spectra, and two reports (clocks with port-register spread, placed cell count), one summary line each |
 | `make handoff`, `make handoff-check` | the hand-off views from the final database into `build/correlator/handoff/`, and the checks of each view; `make test-handoff` shows each check failing on a bad view |
 | `make check-floorplan` | the floorplan targets on the placed design; `make test-check-floorplan`, `test-check-floorplan-routed`, `test-scan-check`, `test-reset-xcheck` and `test-ihp-compare` show each check failing on a bad input |
 | `make early` | `signoff run --early` on the placed database |
 
 `.ci/run` runs the simulations and the flow through placement side by side
-(`make -j3`). A local run of it on a clean checkout of `1fda929`, beside a
-flow run on 8 threads, took 10 minutes.
+(`make -j3`). A local run of it on a clean checkout of `8daa276`, beside a
+flow run on 8 threads, took 10.5 minutes.
 
 ## Repository
 
