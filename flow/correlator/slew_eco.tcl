@@ -1,13 +1,11 @@
 # Correlator slew repair on the final routes, after antenna repair and fill
 # Antenna repair routes nets again after the ECO and loads them with diodes, so a net that the ECO
-# left under its threshold can come out over the limit. In the sixth full run, a write-data net from
-# a buf_16 to four shadow registers 1.2 mm below (net4141) read 0.476 ns at ss on the ECO's routes
-# and 0.761 ns at sign-off: the antenna rounds had routed it again, its resistance went from 603 to
-# 1,786 ohms, and its capacitance rose by 4% with four diodes. This stage extracts the routed block
-# at ss; each net with a pin over the limit less final_slew_margin gets its loads in groups, each
+# left under its threshold can come out over the limit: a new route around diodes can have three
+# times the resistance of the old one. This stage extracts the routed block at ss; each net with a pin over the limit less final_slew_margin gets its loads in groups, each
 # group with a chain of repeaters from the driver (as in the ECO), and the changed nets alone are
-# routed again. Antennas on them are repaired, the block is extracted once more, and a pin over
-# the limit then stops the flow.
+# routed again. Antennas on them are repaired and the block is extracted once more. Up to
+# final_rounds rounds repair what is left over the limit; a pin still over after them stops the
+# flow.
 source flow/common.tcl
 source flow/correlator/setup.tcl
 source flow/correlator/route_session.tcl
@@ -20,13 +18,15 @@ set final_slew_margin 0.05
 set final_repeater sky130_fd_sc_hd__buf_8
 set final_group_radius 300
 set final_chain_step 450
-# Sign-off allows 150 ps at tt on every clock pin. In the eighth full run seven register clock pins
-# of one leaf read 151 to 155 ps at tt in sign-off's extraction, with seven diodes on a 450 um
-# route; a leaf whose register clock pins are over this at tt gets a clock buffer. This stage's tt
-# extraction read 154.5 ps where sign-off read 154.6 ps, so the margin is small: a clock buffer adds
-# about 0.1 ns to the leaf's registers, and two leaves at 145 to 147 ps, inside sign-off's limit,
-# are left as they are.
+# Sign-off allows 150 ps at tt on every clock pin. Register clock pins over this at tt, in this
+# stage's own tt extraction (within 0.1 ps of sign-off's on the pins compared), get a clock buffer
+# beside them. The margin below the limit is small, since a clock buffer adds about 0.1 ns to its
+# registers.
 set final_clock_pin_slew 0.148
+# Clock pins over within this many um of the worst one share its clock buffer
+set final_clock_group_radius 60
+# Rounds of repair on the stage's own routes before a pin still over stops the flow
+set final_rounds 3
 set route_args [list -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 
 set threshold [expr {$slew_limit - $final_slew_margin}]
@@ -223,7 +223,8 @@ proc larger_master {master} {
 
 # Each try runs in a session of its own (route_session.tcl)
 route_session_start $stage flow/correlator/slew_eco.tcl
-lassign [check_slews $build_dir/5_route.odb before] pins setup_before opens caps clock_pins
+lassign [check_slews $build_dir/5_route.odb before] pins setup opens caps clock_pins
+set setup_before $setup
 read_db $build_dir/5_route.odb
 route_session_reopen
 set block [ord::get_db_block]
@@ -232,24 +233,45 @@ read_spef -corner slow ${parasitics_prefix}_before_slow.spef
 set ::clock_tree_built 1
 read_constraints func
 set report [open $report_dir/${stage}.rpt w]
-puts $report "Pins over $threshold ns of slew at ss on the routed block: [expr {[llength $pins] / 2}]"
-foreach {pin slew} $pins {
-  puts $report [format "  %-70s %.4f" $pin $slew]
-}
-flush $report
-puts "Pins over $threshold ns at ss: [expr {[llength $pins] / 2}]"
-puts $report "Register clock pins over $final_clock_pin_slew ns at tt: [expr {[llength $clock_pins] / 2}]"
-foreach {pin slew} $clock_pins {
-  puts $report [format "  %-70s %.4f" $pin $slew]
-}
-puts $report "Open nets in the extraction: [llength $opens] [join $opens {, }]"
-puts $report "Pins over their capacitance limit at ss: [expr {[llength $caps] / 2}]"
-foreach {pin cap} $caps {
-  puts $report [format "  %-70s %.4f pF" $pin $cap]
-}
-flush $report
-
-if {[llength $pins] || [llength $opens] || [llength $caps] || [llength $clock_pins]} {
+# Rounds of repair, each judged by a check session on its own routes. The first repairs every pin
+# over the threshold; a later one only what sign-off would fail: a pin over the limit, an open net,
+# a pin over its capacitance limit, a register clock pin over final_clock_pin_slew at tt.
+set repair_round 0
+while 1 {
+  set heading [expr {$repair_round ? "After round $repair_round" : "Before repair"}]
+  set over {}
+  foreach {pin slew} $pins {
+    if {$slew > $slew_limit} {
+      lappend over $pin $slew
+    }
+  }
+  puts $report "$heading: pins over $threshold ns of slew at ss on the routed block: [expr {[llength $pins] / 2}],\
+                [expr {[llength $over] / 2}] of them over the limit of $slew_limit ns; worst setup at ss $setup ns"
+  foreach {pin slew} $pins {
+    puts $report [format "  %-70s %.4f" $pin $slew]
+  }
+  puts "$heading: pins over $threshold ns at ss: [expr {[llength $pins] / 2}]"
+  puts $report "$heading: register clock pins over $final_clock_pin_slew ns at tt: [expr {[llength $clock_pins] / 2}]"
+  foreach {pin slew} $clock_pins {
+    puts $report [format "  %-70s %.4f" $pin $slew]
+  }
+  puts $report "$heading: open nets in the extraction: [llength $opens] [join $opens {, }]"
+  puts $report "$heading: pins over their capacitance limit at ss: [expr {[llength $caps] / 2}]"
+  foreach {pin cap} $caps {
+    puts $report [format "  %-70s %.4f pF" $pin $cap]
+  }
+  flush $report
+  if {$repair_round} {
+    set pins $over
+  }
+  if {![llength $pins] && ![llength $opens] && ![llength $caps] && ![llength $clock_pins]} break
+  if {$repair_round == $final_rounds} {
+    fail "after $final_rounds rounds of repair: [expr {[llength $pins] / 2}] pins over the slew limit of $slew_limit ns\
+          at ss $pins; open nets [join $opens {, }]; capacitance over the limit at $caps;\
+          clock pins over $final_clock_pin_slew ns at tt at $clock_pins"
+  }
+  incr repair_round
+  puts $report "Round $repair_round"
   # Nets of the pins, the macro pins' own limit aside
   set slew_nets {}
   foreach {name slew} $pins {
@@ -265,18 +287,19 @@ if {[llength $pins] || [llength $opens] || [llength $caps] || [llength $clock_pi
     if {[$net isDoNotTouch]} continue
     dict set slew_nets $net 1
   }
-  # A clock leaf with register clock pins over final_clock_pin_slew at tt gets one clock buffer halfway
-  # to its loads, as any clock net over the threshold does
+  # Register clock pins over final_clock_pin_slew at tt, by net; their nets are repaired as clock
+  # nets over the threshold are (below)
+  set clock_over {}
   foreach {name slew} $clock_pins {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
       fail "clock pin $name is on no clock net that this stage may change"
     }
     dict set slew_nets $net 1
+    dict lappend clock_over $net $name
   }
-  # A driver over its capacitance limit gets one repeater beside it for all its loads. In the eighth
-  # full run two corner-turn SRAM outputs (dout1) read 37.5 and 35.9 fF against the Liberty's
-  # 27.56 fF, with the antenna diodes on their routes; their nets leave the slew repair.
+  # A driver over its capacitance limit (an SRAM output with antenna diodes on its route, say) gets
+  # one repeater beside it for all its loads; its net leaves the slew repair.
   set cap_nets {}
   foreach {name cap} $caps {
     set pin [get_pins -quiet $name]
@@ -317,17 +340,15 @@ if {[llength $pins] || [llength $opens] || [llength $caps] || [llength $clock_pi
 
   # Groups and chains as in the ECO: the farthest load over the threshold with every load within
   # final_group_radius of it; one repeater for each final_chain_step of the distance from the driver
-  # to the group's centre, spaced evenly between them. A clock net keeps one clock buffer halfway
-  # between its driver and its loads' centre.
+  # to the group's centre, spaced evenly between them. A clock net's groups are set apart (below).
   set changed_nets {}
   set repeaters {}
   set upsized 0
   set repeater_count_cap 0
   # An open net loses its wires, and one of its pins is disconnected and connected again, which
   # marks it for the incremental global route: the guides kept in the database can be older than the
-  # net. In the eighth full run, the antenna stage's second try routed fanout_net_1_6 anew from the
-  # guides that it had kept after the first try stopped at one of its pins (DRT-1231), and the
-  # router connected the driver to one of the net's 31 loads with no violation reported.
+  # net (after a try that stopped with DRT-1231, route_session.tcl), and a route from them can join
+  # the driver to only some of the loads with no violation reported.
   foreach net $open_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -380,7 +401,7 @@ if {[llength $pins] || [llength $opens] || [llength $caps] || [llength $clock_pi
     set loads {}
     foreach iterm [$net getITerms] {
       # An antenna diode goes with its group: left behind, it keeps the long route to the loads on
-      # the driver's net (0.761 to 0.787 ns at four diodes on net4141 in a first try)
+      # the driver's net
       if {$iterm eq $driver} continue
       set pin [sta_pin [$iterm getName]]
       if {$pin eq "NULL"} continue
@@ -391,10 +412,9 @@ if {[llength $pins] || [llength $opens] || [llength $caps] || [llength $clock_pi
       fail "[$net getName] has no load in the timer"
     }
     # A weak driver with one or two loads is slow at its own pin, and a repeater in front of the
-    # loads only adds a larger input. In the eighth full run an xnor2_1 that drives one flip-flop
-    # and a diode read 0.704 ns at its own pin, and the buf_8 that this stage put beside the loads
-    # took it to 0.756 ns. Such a driver gets the next larger drive of its cell; where the kit has
-    # none, the net is left as it is and the limit check after the route judges it.
+    # loads only adds a larger input and makes the driver's own pin slower still. Such a driver gets
+    # the next larger drive of its cell; where the kit has none, the net is left as it is and the
+    # check after the route judges it.
     set worst 0.0
     foreach load $loads {
       set worst [expr {max($worst, [lindex $load 3])}]
@@ -424,21 +444,74 @@ if {[llength $pins] || [llength $opens] || [llength $caps] || [llength $clock_pi
                       [$inst getName] $old_master [$bigger getName] [$net getName] $driver_slew $worst]
       continue
     }
+    # A clock net: the pins over (register clock pins over final_clock_pin_slew at tt, any load over
+    # the threshold at ss) move in groups behind a clock buffer of their own at the group's centre;
+    # a group is the worst pin left with every sink and diode of the net within
+    # final_clock_group_radius of it. The net's other loads, clock buffers of the branches below
+    # among them, keep their latency. A driver whose own pin is as slow as the pins over gets the
+    # next larger drive of its cell instead, where the kit has one.
     if {[$net getSigType] eq "CLOCK"} {
-      set sum_x 0
-      set sum_y 0
-      set group {}
-      set worst 0.0
-      foreach load $loads {
-        lassign $load pin x y slew
-        incr sum_x $x
-        incr sum_y $y
-        lappend group $pin
-        set worst [expr {max($worst, $slew)}]
+      set over_names [expr {[dict exists $clock_over $net] ? [dict get $clock_over $net] : {}}]
+      set clock_loads {}
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        set pin [sta_pin [$iterm getName]]
+        if {$pin eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        set slew [get_property $pin slew_max]
+        set name [get_full_name $pin]
+        set is_over [expr {$slew > $threshold || $name in $over_names}]
+        set movable [expr {[[$iterm getMTerm] getName] in {CLK clk0 clk1 DIODE} || $is_over}]
+        lappend clock_loads [list $pin $x $y $slew $is_over $movable]
       }
-      set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
-      set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
-      lappend repeaters [list $net $group [list [list $x $y]] $worst]
+      set over_loads [lsort -real -decreasing -index 3 [lsearch -all -inline -index 4 $clock_loads 1]]
+      if {![llength $over_loads]} {
+        fail "clock net [$net getName] has no load over in the timer"
+      }
+      set worst [lindex $over_loads 0 3]
+      set driver_pin [sta_pin [$driver getName]]
+      if {$driver_pin ne "NULL" && [get_property $driver_pin slew_max] >= 0.9 * $worst} {
+        set inst [$driver getInst]
+        set bigger [larger_master [$inst getMaster]]
+        if {$bigger ne "NULL"} {
+          set old_master [[$inst getMaster] getName]
+          set driver_slew [get_property $driver_pin slew_max]
+          $inst swapMaster $bigger
+          $inst setPlacementStatus PLACED
+          foreach iterm [$inst getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net ne "NULL" && ![$pin_net isSpecial] && [$pin_net getSigType] in {SIGNAL CLOCK}} {
+              lappend changed_nets $pin_net
+            }
+          }
+          incr upsized
+          puts $report [format "resized %s from %s to %s on clock net %s: %.3f ns at its own pin, %.3f ns at the loads at ss" \
+                          [$inst getName] $old_master [$bigger getName] [$net getName] $driver_slew $worst]
+          continue
+        }
+      }
+      set radius [dbu $final_clock_group_radius]
+      set taken {}
+      foreach far $over_loads {
+        lassign $far far_pin far_x far_y
+        if {$far_pin in $taken} continue
+        set group {}
+        set sum_x 0
+        set sum_y 0
+        set group_worst 0.0
+        foreach load $clock_loads {
+          lassign $load pin x y slew is_over movable
+          if {!$movable || $pin in $taken || abs($x - $far_x) + abs($y - $far_y) > $radius} continue
+          lappend group $pin
+          lappend taken $pin
+          incr sum_x $x
+          incr sum_y $y
+          set group_worst [expr {max($group_worst, $slew)}]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        lappend repeaters [list $net $group [list [list $x $y]] $group_worst]
+      }
       continue
     }
     set radius [dbu $final_group_radius]
@@ -490,7 +563,7 @@ if {[llength $pins] || [llength $opens] || [llength $caps] || [llength $clock_pi
     lassign $entry net loads places worst
     set name [$net getName]
     set clock_net [expr {[$net getSigType] eq "CLOCK"}]
-    set master [expr {$clock_net ? $clock_root_buffer : $final_repeater}]
+    set master [expr {$clock_net ? $clock_slew_buffer : $final_repeater}]
     set count [llength $loads]
     lappend changed_nets $net
     foreach place $places {
@@ -581,31 +654,13 @@ if {[llength $pins] || [llength $opens] || [llength $caps] || [llength $clock_pi
   filler_placement $fill_masters
   global_connect
 
-  # The routed block extracted again in a check session: no pin may be over the limit
+  # The routed block extracted again in a check session
   write_db $build_dir/${stage}_edit.odb
-  lassign [check_slews $build_dir/${stage}_edit.odb after] left setup_after opens_after caps_after clock_after
-  set over 0
-  puts $report "After: [expr {[llength $left] / 2}] pins over $threshold ns at ss; worst setup at ss\
-                $setup_before ns before, $setup_after ns after"
-  foreach {pin slew} $left {
-    puts $report [format "  %-70s %.4f" $pin $slew]
-    if {$slew > $slew_limit} {
-      incr over
-    }
-  }
-  puts $report "After: open nets [llength $opens_after] [join $opens_after {, }];\
-                pins over their capacitance limit [expr {[llength $caps_after] / 2}] $caps_after"
-  flush $report
-  if {$over} {
-    fail "$over pins over the slew limit of $slew_limit ns at ss after the repeaters"
-  }
-  puts $report "After: register clock pins over $final_clock_pin_slew ns at tt: $clock_after"
-  if {[llength $opens_after] || [llength $caps_after] || [llength $clock_after]} {
-    fail "after the repeaters: open nets [join $opens_after {, }]; capacitance over the limit at $caps_after;\
-          clock pins over $final_clock_pin_slew ns at $clock_after"
-  }
-  file delete $build_dir/${stage}_edit.odb
+  lassign [check_slews $build_dir/${stage}_edit.odb round$repair_round] pins setup opens caps clock_pins
+  read_spef -corner slow ${parasitics_prefix}_round${repair_round}_slow.spef
 }
+puts $report "Rounds of repair: $repair_round; worst setup at ss $setup_before ns before, $setup ns after"
+file delete $build_dir/${stage}_edit.odb
 close $report
 require_legal_placement $stage
 require_power_grid $stage
