@@ -471,8 +471,7 @@ rewritten), and gives each net with a pin over 0.70 ns (the limit less
 ``final_slew_margin``) repeater chains as the ECO does, with the net's
 diodes going along with their group. Only the changed nets are routed again;
 the stage then repairs antennas on them, moves tie cells clear of new
-diodes, fills, extracts the result in a new session and stops on any pin
-over the limit or any router violation. On the sixth run's routed database
+diodes, fills and extracts the result in a new session, in rounds (below). On the sixth run's routed database
 a first form, which left the diodes on the driver's net, kept the long
 route there and read 0.787 ns at the diodes.
 
@@ -498,17 +497,26 @@ the stage's own routes can break, and repairs it in the same round:
   just outside the edge of a macro (two corner-turn SRAM outputs at 37.5 and
   35.9 fF against 27.56 fF in the eighth run);
 - register clock pins over 148 ps at tt, from a second check session
-  extracted at tt (sign-off allows 150 ps): the leaf gets a clkbuf_16
-  halfway to its loads. In the eighth run one host-bridge leaf, a clkbuf_16
-  450 um from its seven registers with seven diodes on the route, read
-  154.5 ps in this check and 154.6 ps at sign-off. The margin is small on
-  purpose, since a clock buffer moves the leaf's registers by about 0.1 ns.
+  extracted at tt (sign-off allows 150 ps): the pins over move in groups
+  behind a clkbuf_8 at the group's centre, a group being the worst pin left
+  with every sink and diode of its net within 60 um
+  (``final_clock_group_radius``); the net's other loads, clock buffers of
+  the branches below among them, keep their latency. A clock driver that is
+  as slow at its own pin as the pins over takes the next larger drive of its
+  cell instead. On the eighth run's one leaf over, this check read 154.5 ps
+  where sign-off read 154.6 ps. The margin is small on purpose, since a
+  clock buffer moves its registers by about 0.1 ns.
 - a weak driver of one or two loads that is as slow at its own pin as at the
   loads: the same cell with the next larger drive, since a repeater beside
   the loads only adds a larger input (an xnor2_1 went from 0.704 to
   0.756 ns that way in the eighth run).
 
-Any of these left after the route stops the flow.
+The stage repairs in up to three rounds (``final_rounds``), each judged by
+a new pair of check sessions on its own routes. The first round repairs
+every pin over 0.70 ns at ss; a later one only what sign-off would fail:
+pins over the 0.75 ns limit, open nets, pins over their capacitance limit
+and register clock pins over 148 ps at tt. Any of these left after the
+third round stops the flow, as does any router violation.
 
 Routing only the changed nets again kept 318 shorts (with wider drivers)
 and then 204 (15 repeaters, 6 hold cells, 6 clock delay cells) through 40
