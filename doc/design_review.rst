@@ -82,8 +82,8 @@ run (``+test=NAME``) or flow run that covers each one.
      - medium
      - Pin registers per pin group inside the wrapper. Placement drives each
        address pin from a buffer and two inverters beside the pin, which give
-       0.038 to 0.040 ns at ss at the eighth run's placement; its sign-off
-       found no address pin over 0.04 ns at any corner (worst 0.0394 ns at
+       0.038 to 0.040 ns at ss at the ninth run's placement; its sign-off
+       found no address pin over 0.04 ns at any corner (worst 0.0392 ns at
        ss). The mask pins are tied. Flow and sign-off read the macro Liberty
        with its limit, and no pin is waived.
      - placed-timing run, sign-off electrical check

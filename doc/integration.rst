@@ -9,13 +9,15 @@ notes give the chip team what it needs to instantiate, place, route, power and
 test it. The block's function and registers are in the specification and the
 interface specification. Only the interface is repeated here.
 
-The hand-off views of release 1.1 come from the eighth full run (clean
-checkout of ``bdd8a13``, its last stages and sign-off at ``8daa276``, run
-record *Eighth full run*), which gave SIGNOFF PASS. That layout holds the RTL
-of ``d2ac0b2``, with the three digitizer-reset mends and the SRAM address
-chains (see SRAM views and estimates). Release 1.0 (the sixth full run, RTL
-of ``11d2867``) lacks them and is superseded. The pins, the grid, the number
-of scan chains and the port budgets are the same in both. Figures in these
+The hand-off views of release 1.2 come from the ninth full run (one
+``make signoff`` from a clean checkout of ``61aeac7``, its slew stage and
+later stages at ``a5636bf``, run record *Ninth full run*), which gave SIGNOFF
+PASS. That layout holds the RTL of ``d2ac0b2``, with the three
+digitizer-reset mends and the SRAM address chains (see SRAM views and
+estimates), as release 1.1 (the eighth full run) did. Release 1.1 is
+superseded by this layout of the same RTL, and release 1.0 (the sixth full
+run, RTL of ``11d2867``) lacks the mends. The pins, the grid, the number of
+scan chains and the port budgets are the same in all three. Figures in these
 notes name the run they come from.
 
 
@@ -79,7 +81,7 @@ Pins
 
 The block is 3,064.08 um wide and 2,042.72 um tall, with its origin at the
 lower-left corner. It has 148 signal pins and the two supply pins. Positions
-below are pin centres along the edge, read from the final DEF of the eighth
+below are pin centres along the edge, read from the final DEF of the ninth
 full run. Pins on the west and east edges are met3 shapes
 0.80 um deep and 0.30 um wide, and pins on the north edge are met2 shapes
 0.14 um wide and 0.485 um deep. The pin placer kept neighbouring pins at
@@ -311,7 +313,7 @@ lower-right corner for the chip's process monitor. It spans x 2,553.40 to
 3,064.08 um and y 0 to 510.68 um. Inside it the block has no rows, no cells, no
 met1 rails and no signal wiring on any layer. It carries a hard placement
 blockage and obstructions on li1, met1, met2 and met3. The floorplan check
-of the eighth full run's final database passes on it: 0 cells, 0 rows, and
+of the ninth full run's final database passes on it: 0 cells, 0 rows, and
 no grid or signal shapes below met4 in the square.
 
 The chip owns li1 to met3 in the square, where it may place the monitor and
@@ -334,7 +336,7 @@ The block has one supply domain, VDD and VSS, which also feeds the SRAM macros
      - Use
      - Width (um)
      - Pitch per net (um)
-     - Placement in the eighth full run
+     - Placement (read in the eighth full run; the grid's script is unchanged)
    * - met1
      - rails along the standard-cell rows
      - 0.48
@@ -363,7 +365,7 @@ The block uses met5 only for these straps, and the rest of met5 over the
 block belongs to the chip. That is 12.0 um between neighbouring straps, with
 23.68 um below the lowest strap and 18.24 um above the highest. Signals of the
 block route on met1 to met4 only (0 nets above met4 in the sign-off routing
-check of the eighth full run), so the chip must not route on met4 over
+check of the ninth full run), so the chip must not route on met4 over
 the block outside the keep-out.
 
 IR drop
@@ -377,10 +379,10 @@ adds to the block's and has to fit in the chip's budget.
 .. list-table::
    :header-rows: 1
 
-   * - Eighth full run, tt, 1.8 V, sustained workload
+   * - Ninth full run, tt, 1.8 V, sustained workload
      - Figure
    * - Power
-     - 146.4 mW (estimate), about 81 mA from each rail
+     - 145.5 mW (estimate), about 81 mA from each rail
    * - Of which in the ten SRAM macros
      - 80.6 mW, 30.6 mW from the macro Liberty and 5 mW per macro added for IR
        analysis
@@ -399,7 +401,7 @@ Scan
 ----
 
 Every flip-flop is a mux-D scan flip-flop, stitched into eight chains after
-placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the eighth
+placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ninth
 full run the chains hold 11,284 flip-flops, 1,410 in chains 0, 2, 4 and 6
 and 1,411 in chains 1, 3, 5 and 7. Every chain ends on a flip-flop with a reset, so scan_out is
 known after reset in the functional mode, where it follows that flip-flop.
@@ -427,10 +429,10 @@ known after reset in the functional mode, where it follows that flip-flop.
 
 Because one clock reaches every register in test, the chains need no lockup
 latches, and the former crossings are timed in capture as paths of one clock.
-In the eighth full run's sign-off the worst setup slack in both test modes
-is +20.801 ns at ss, and hold is met in every mode at every corner
-(+0.051 ns at ff). The project's scan check shifts a pattern through every
-chain of the final netlist in simulation and passes on the eighth full run. No ATPG run
+In the ninth full run's sign-off the worst setup slack in both test modes
+is +20.194 ns at ss, and hold is met in every mode at every corner
+(+0.013 ns at ff). The project's scan check shifts a pattern through every
+chain of the final netlist in simulation and passes on the ninth full run. No ATPG run
 or fault coverage figure comes with the block.
 
 
@@ -460,8 +462,8 @@ input slew range that its tables cover. The control, clock and data pins
 carry no limit of their own, so the constraints hold them to the block's
 0.75 ns. Each address pin is driven by its own clkinv_16 beside the pin
 (see the implementation notes, SRAM address drivers), and the mask pins are
-tied. In the eighth full run no address pin was over 0.04 ns at any corner
-on the extracted detailed routes. Release 1.0 predates the chains: its
+tied. In the ninth full run no address pin was over 0.04 ns at any corner
+on the extracted detailed routes (worst 0.0392 ns at ss). Release 1.0 predates the chains: its
 address pins were held to 0.75 ns and read up to 0.615 ns at ss. The LEF copy
 gives every macro input a gate area, so that antenna repair sees the pins.
 The block's GDS contains the kit's macro layouts. DRC and LVS do not look inside the macros, and LVS
@@ -470,10 +472,10 @@ checks that each macro's layout equals the kit's GDS.
 These figures rest on the typical-only view and are estimates:
 
 - setup and hold on every path that starts or ends at a macro pin. In the
-  eighth full run (OpenSTA with the functional constraints on sign-off's
-  extracted parasitics) the worst are +2.05 ns setup at ss (read data of
-  u_accumulator_bank2 into its read register) and +0.07 ns hold at ff (a
-  read address into u_delay_line2).
+  ninth full run (OpenSTA with the functional constraints on sign-off's
+  extracted parasitics) the worst are +1.44 ns setup at ss (read data of
+  u_accumulator_bank2 into its read register) and +0.11 ns hold at ff (a
+  read address into u_accumulator_bank3).
 - the power and the IR drop above.
 
 
@@ -501,20 +503,20 @@ clock-to-output figures that each model's header lists. The port budgets of
 the hand-off SDC refer to register clock pins inside the block and serve only
 the flat routed netlist.
 On the sustained workload its netlist and the final sky130 netlist give the
-same 1,072 result words in the eighth full run.
+same 1,072 result words in the ninth full run.
 
 
 Open items
 ----------
 
-The eighth full run ends with SIGNOFF PASS and no pending item: every port
-register within its limit at ss (clk_core 0.317 ns in func and 1.119 ns in
-shift and capture, clk_fab 0.094 ns, clk_dig 0.229 ns), no pin over the
-0.75 ns slew limit and no SRAM address pin over 0.04 ns (worst 0.0394 ns at
-ss), hold +0.051 ns at ff and setup +0.599 ns at ss. What stays open:
+The ninth full run ends with SIGNOFF PASS and no pending item: every port
+register within its limit at ss (clk_core 0.389 ns in func and 1.251 ns in
+shift and capture, clk_fab 0.078 ns, clk_dig 0.185 ns), no pin over the
+0.75 ns slew limit and no SRAM address pin over 0.04 ns (worst 0.0392 ns at
+ss), hold +0.013 ns at ff and setup +0.837 ns at ss. What stays open:
 
-- The clock-pin slew at tt (146.85 of 150 ps), the worst SRAM address pin
-  (0.0394 of 0.04 ns at ss) and hold at ff (51 ps) pass with little margin.
+- Hold at ff (13 ps), the worst SRAM address pin (0.0392 of 0.04 ns at ss)
+  and the clock-pin slew at tt (137.14 of 150 ps) pass with little margin.
 - DRC did not check density, and the router's checker skips some
   LEF58_ENCLOSURE rules of the kit's LEF.
 - The SRAM figures listed above stay estimates while the macros have only a
@@ -522,9 +524,9 @@ ss), hold +0.051 ns at ff and setup +0.599 ns at ss. What stays open:
   address and mask pins, so the chip select, clock and data pins are held to
   the block's 0.75 ns, far beyond the 0.04 ns input slews that its tables
   cover, and timing through those pins is extrapolated.
-- The eighth run is not one ``make signoff`` from a clean checkout of one
-  commit: it started from a clean checkout of ``bdd8a13``, and its ECO,
-  antenna and slew stages ran at the later commits that the run record
-  names, each with the same scripts as at ``8daa276``. No clean rebuild of
-  one commit has yet passed sign-off, so the flow does not yet reproduce the
-  sign-off on every rebuild.
+- The ninth run is one ``make signoff`` on an empty build folder, whose
+  checkout moved from ``61aeac7`` to ``a5636bf`` before the slew stage; the
+  earlier stages' inputs are the same at both. Synthesis does not repeat, so
+  each rebuild has a layout of its own: a rebuild gives other figures than
+  these views, and the flow has passed sign-off on some rebuilds and stopped
+  on others.

@@ -234,3 +234,12 @@ column.
      - DRC, LVS and antennas pass
      - 714,892
      - signoff_eighth.rst
+   * - clean checkout of 61aeac7 (ninth run; slew stage, final views and sign-off at a5636bf, which changes only the slew stage), one ``make signoff``
+     - sign-off: SIGNOFF PASS (no stage started twice; the slew stage repaired five host-bridge clock pins in one round)
+     - +0.837
+     - 0
+     - +0.013 (ff)
+     - 0 on every layer
+     - DRC, LVS and antennas pass
+     - 708,309
+     - signoff_ninth.rst
