@@ -81,8 +81,12 @@ if {[info exists ::env(SLEW_CHECK_ODB)] && $::env(SLEW_CHECK_CORNER) eq "typical
   set ::clock_tree_built 1
   read_constraints func
   set file [open $::env(SLEW_CHECK_OUT) w]
+  # Sign-off holds the clock pins of registers to 150 ps at tt (11,284 pins on this block); a
+  # clock gate's CLK pin falls under the block's 0.75 ns slew limit, which the ss check holds.
+  # A buffer in front of a clock gate would delay every register below it.
   set count 0
   foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     incr count
     set slew [get_property $pin slew_max]
     if {$slew > $final_clock_pin_slew} {
