@@ -503,7 +503,12 @@ the stage's own routes can break, and repairs it in the same round:
   (``final_clock_group_radius``); the net's other loads, clock buffers of
   the branches below among them, keep their latency. A clock driver that is
   as slow at its own pin as the pins over takes the next larger drive of its
-  cell instead. On the eighth run's one leaf over, this check read 154.5 ps
+  cell instead. Clock-gate CLK pins are not listed: sign-off's clock-pin
+  check counts register clock pins, a gate's pin stays under the 0.75 ns
+  limit that the ss check holds, and a buffer in front of a gate delays
+  every register below it (a port register by 0.15 ns, to 0.642 ns off its
+  clock's mean against 0.5 ns, in the second rebuild of the ninth run's
+  record). On the eighth run's one leaf over, this check read 154.5 ps
   where sign-off read 154.6 ps. The margin is small on purpose, since a
   clock buffer moves its registers by about 0.1 ns.
 - a weak driver of one or two loads that is as slow at its own pin as at the

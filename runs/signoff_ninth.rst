@@ -225,3 +225,71 @@ read register) and worst hold +0.11 ns at ff (``u_accumulator_bank3``
       report_checks -path_delay min -through $macro_pins -format end -group_path_count 3
       report_checks -path_delay min -to $macro_pins -format end -group_path_count 3
     }
+
+Second rebuild: clean checkout of 4c0cd36
+-----------------------------------------
+
+A second ``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=1``, from a clean
+checkout of ``4c0cd36`` (the flow of ``a5636bf``; the commit after it changes
+only documents) on the same host, ran beside the ninth run's sign-off. Its
+synthesis differs from the ninth run's (above), so it is a layout of its own.
+Its row in ``runs/signoff.csv`` was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - placement
+     - setup +0.642 ns, hold -0.248 ns (estimated wires)
+   * - clock trees and repair
+     - setup +0.206 ns, hold +0.100 ns
+   * - global route
+     - overflow 0; setup -0.001 ns and hold +0.101 ns after repair
+   * - detailed route
+     - 2,578,627 um, 0 violations
+   * - ECO
+     - setup +0.287 ns at ss, hold +0.060 ns at ff; clk_core port registers
+       +0.492 ns in func at ss (limit 0.5), the stage-pair 1 twiddle
+       ``address[0]``, whose clock gate the ECO had hung on
+       ``delaynet_17_clk_core``, 888 um from that net's driver
+   * - antenna repair
+     - one try; 2,061, 417, 56, 27 and 27 diodes in five rounds, then no net
+       over the rule (2,588 diodes); 6 tie cells moved
+   * - slew stage (``a5636bf``)
+     - before: 22 pins over 0.70 ns at ss, 12 of them over 0.75 ns (worst
+       0.818 ns, a cross-multiplier operand net with ten diodes); 3 clock pins
+       over 148 ps at tt: the twiddle clock gate's CLK at 202.6 ps, the
+       delay line 0 read gate's at 149.0 ps and one delay-line register at
+       151.6 ps; one SRAM output over its capacitance limit. Try 1 stopped
+       with DRT-1231 at a register-file RESET_B; try 2 put 2 buf_8
+       repeaters, a buf_8 beside the SRAM output and 3 clkbuf_8 (one in front
+       of each of the two clock gates and one beside the register) and then
+       found nothing over
+   * - sign-off
+     - **SIGNOFF FAIL**: clocks, port registers of clk_core at ss in func
+       0.642 ns off the mean against 0.5 ns (3 of 17 over, the worst the
+       twiddle ``address[0]``). Every other check passed: setup +0.568 ns,
+       hold +0.008 ns at ff, clock-pin slew 139.96 ps at tt (0 of 11,284
+       register clock pins over)
+
+The clkbuf_8 in front of the twiddle clock gate delayed every register below
+the gate, its port register among them, by about 0.15 ns at ss. Sign-off's
+clock-pin check counts the 11,284 register clock pins and not the 262
+clock-gate pins, which the 0.75 ns limit holds (0.31 ns at ss here); the
+stage's tt check had read every CLK pin. From ``a7e11f1`` it lists register
+clock pins only.
+
+The slew stage of ``a7e11f1`` then ran again on the same antenna-stage
+database (``make final FLOW_THREADS=8`` after the clone took ``a7e11f1``):
+1 register clock pin over 148 ps at tt (the delay-line register) and the same
+22 pins at ss and one capacitance pin. Try 1 stopped with DRT-1231 at the same
+RESET_B, and try 2 put 2 buf_8 repeaters, the buf_8 beside the SRAM output
+and one clkbuf_8 beside the register; after round 1 nothing was over, worst
+setup at ss +0.568 ns. ``signoff run signoff/correlator.toml -D build=build/correlator --only
+clocks,slack,electrical,parasitics`` on the new final views gave 4 of 4
+checks passed (SIGNOFF PARTIAL, the rest not run): clk_core port registers
+0.443 ns at ss in func (limit 0.5), clock-pin slew 139.96 ps at tt, setup
++0.568 ns, hold +0.007 ns at ff, no pin over a slew, capacitance or fanout
+limit. DRC, LVS, the project checks and the other sign-off checks were not
+run on this database, so it is not signed off.

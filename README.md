@@ -11,17 +11,20 @@ that the host reads over AHB-Lite. The block shipped on IHP SG13G2 and is
 implemented here on sky130 (sky130hd) at 80 MHz with ten SRAM macros. The same
 RTL is synthesized for IHP SG13G2 as the reference.
 
-<img src="runs/route_8daa276.png" width="480" alt="Final layout of the eighth full run: delay lines along the bottom, corner-turn banks in the middle, accumulator banks along the top, keep-out at the lower right">
+<img src="runs/route_a5636bf.png" width="480" alt="Final layout of the ninth full run: delay lines along the bottom, corner-turn banks in the middle, accumulator banks along the top, keep-out at the lower right">
 
-**The block is signed off at this RTL.** The eighth full run
-(`runs/signoff_eighth.rst`) lays out the RTL of `d2ac0b2` and gave
-**SIGNOFF PASS at correlator** in `make signoff FLOW_THREADS=8
-SIGNOFF_RECORD=1` at `8daa276`, with no pending item. The release run on the same build
-(`signoff run signoff/correlator.toml --release`) gave **SIGNOFF PASS at
-correlator** as well, and these views are release 1.1.
+**The block is signed off at this RTL.** The ninth full run
+(`runs/signoff_ninth.rst`) built the block with one `make signoff
+FLOW_THREADS=8 SIGNOFF_RECORD=1` on an empty build folder, from a clean
+checkout of `61aeac7` whose slew stage and later stages ran at `a5636bf`.
+That commit changes only the slew stage's script, so every earlier stage's
+inputs are the same at `a5636bf`. It gave **SIGNOFF PASS at correlator** with
+no pending item. The release run on the same build (`signoff run
+signoff/correlator.toml --release`) gave **SIGNOFF PASS at correlator** as
+well, and these views are release 1.2.
 
-The RTL changed since release 1.0 (the sixth full run, RTL of `11d2867`) to
-mend three defects around the digitizer reset, and the SRAM address pins are
+The RTL is the same as in release 1.1. It changed since release 1.0 (the
+sixth full run, RTL of `11d2867`) to mend three defects around the digitizer reset, and the SRAM address pins are
 now held to the macro's own 0.04 ns transition limit instead of the block's
 0.75 ns:
 
@@ -34,31 +37,38 @@ now held to the macro's own 0.04 ns transition limit instead of the block's
   only once the digitizer ran again (`8740366`);
 - every SRAM address pin is driven by a buf_8, inv_16 and clkinv_16 chain
   beside the pin, and sign-off reads the macro Liberty with its limit
-  (`c29d838`); the worst address pin of the eighth run reads 0.0394 ns at
+  (`c29d838`); the worst address pin of the ninth run reads 0.0392 ns at
   ss.
 
 The bench has a part for each of the three defects, which fails on the RTL
-of release 1.0 and passes now. The flow changed with the run: the taps are
-kept out of the gcell row at the SRAM tops (`00e6f5a`, no global-route
-overflow left), the ECO leaves a weak driver of one or two loads to the
-limit check (`9cd83ba`), each try of the antenna and slew stages is a
-session of its own (`0e65d14`), and the slew stage resizes such weak
-drivers, routes open nets anew and repairs pins over their capacitance
-limit and register clock pins over 148 ps at tt (`b67914c`, `04f89bb`,
-`2acaa0a`, `8daa276`).
+of release 1.0 and passes now.
 
-The eighth run is not a single `make signoff` from a clean checkout of one
-commit: it started from a clean checkout of `bdd8a13`, and its ECO, antenna
-and slew stages ran at the later commits that the run record names, each
-with the same scripts as at `8daa276`. A clean rebuild of `8daa276` has not
-been run. The RTL last changed at commit `d2ac0b2`. The outline is fixed in
+Since release 1.1 only the slew stage changed. It repairs in up to three
+rounds, each judged by check sessions on its own routes, and moves register
+clock pins over 148 ps at tt behind a clkbuf_8 beside them; a clock driver as
+slow at its own pin as those pins takes the next larger drive (`a5636bf`).
+Its tt check lists the register clock pins that sign-off's clock-pin check
+counts, and no longer clock-gate pins, which stay under the 0.75 ns limit
+that its ss check holds (`a7e11f1`). Clean rebuilds of release 1.1's commit
+(`61aeac7`) on other hosts had stopped in that stage with clock-gate pins at
+up to 175.7 ps at tt after its single round. Release 1.2's slew stage ran at
+`a5636bf`; its checks listed no clock-gate pin over 148 ps, so the stage of
+`a7e11f1` makes the same repairs on that database (read from the stage's
+lists, not run).
+
+Synthesis does not repeat: two clean syntheses of one commit on one host gave
+netlists 504 lines apart, and every rebuild then places and routes its own
+layout (placement setup +0.509 ns in the ninth run, +0.642 ns in a second
+rebuild on the same host, +0.590 ns in the eighth run). From one netlist the
+stages repeat with the thread count pinned: two placements of the ninth run's
+floorplan wrote the same database. The RTL last changed at commit `d2ac0b2`. The outline is fixed in
 the flow's settings and in the locked limits: die 3,064.08 x 2,042.72 um
 (6.259 mm2), core 3,043.82 x 2,020.96 um (6.151 mm2).
 
 ## Targets and results
 
-The figures come from the eighth full run's sign-off at `8daa276`
-(`runs/signoff_eighth.rst`, recorded in `runs/signoff.csv`) and its project
+The figures come from the ninth full run's sign-off at `a5636bf`
+(`runs/signoff_ninth.rst`, recorded in `runs/signoff.csv`) and its project
 checks and hand-off views, unless the row names another run. Figures marked
 *estimate* rest on the SRAM macros' typical-only Liberty view: every timing
 path through a macro, the macros' power (5 mW each, as the specification
@@ -66,16 +76,16 @@ sets for IR analysis) and the IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, func, shift and capture | >= 0 ns at 12.5 ns | +0.599 ns in func (AHB read data output; +0.665 ns register to register), +20.801 ns in shift and capture (*estimate* where a path touches a macro) | `make signoff` |
-| Hold, every mode at ss, tt and ff | >= 0 ns | +0.051 ns at ff, +0.099 ns at tt, +0.276 ns at ss (*estimate* where a path touches a macro) | `make signoff` |
-| Slew, capacitance, fanout | 0.75 ns slew, 0.04 ns at the SRAM address and mask pins | 0 pins over at any corner; worst 0.0394 ns at ss on an SRAM address pin (`u_corner_turn_bank0` `addr1[5]`); worst capacitance 26.61 fF of 27.56 fF at an SRAM output | `make signoff` |
-| Port-register skew | 0.5 ns clk_core, 0.6 ns clk_fab (1.5 ns on the 50 ns test clock) | clk_core 0.317 ns, clk_fab 0.094 ns and clk_dig 0.229 ns at ss in func; clk_core 1.119 ns at ss in shift and capture | `make signoff` |
-| Clock-pin slew, typical | 150 ps | 146.85 ps, 0 of 11,284 pins over | `make signoff` |
-| Clock insertion delay | (report) | mean register arrival at ss: clk_core 4.76 ns, clk_fab 3.82 ns, clk_dig 3.00 ns (2.68, 2.08 and 1.65 ns at tt) | `make signoff` |
-| DRC, LVS, antennas, routing | clean | all pass; met1 to met4 for signals, 0 router violations, 0 opens, 503,894 instances compared in LVS | `make signoff` |
+| Setup, ss_100C_1v60, 375 ps uncertainty, 5% OCV, func, shift and capture | >= 0 ns at 12.5 ns | +0.837 ns in func (register to register; +0.863 ns at the AHB read data output), +20.194 ns in shift and capture (*estimate* where a path touches a macro) | `make signoff` |
+| Hold, every mode at ss, tt and ff | >= 0 ns | +0.013 ns at ff, +0.067 ns at tt, +0.201 ns at ss (*estimate* where a path touches a macro) | `make signoff` |
+| Slew, capacitance, fanout | 0.75 ns slew, 0.04 ns at the SRAM address and mask pins | 0 pins over at any corner; worst 0.0392 ns at ss on an SRAM address pin (`u_accumulator_bank0` `addr1[5]`); worst capacitance 16.91 fF of 27.56 fF at an SRAM output (tt) | `make signoff` |
+| Port-register skew | 0.5 ns clk_core, 0.6 ns clk_fab (1.5 ns on the 50 ns test clock) | clk_core 0.389 ns, clk_fab 0.078 ns and clk_dig 0.185 ns at ss in func; clk_core 1.251 ns at ss in shift and capture | `make signoff` |
+| Clock-pin slew, typical | 150 ps | 137.14 ps, 0 of 11,284 pins over | `make signoff` |
+| Clock insertion delay | (report) | mean register arrival at ss: clk_core 4.62 ns, clk_fab 3.67 ns, clk_dig 3.20 ns (2.60, 2.00 and 1.76 ns at tt) | `make signoff` |
+| DRC, LVS, antennas, routing | clean | all pass; met1 to met4 for signals, 0 router violations, 0 opens, 503,744 instances compared in LVS | `make signoff` |
 | Static IR drop | 3% per rail | 0.037% on VDD, 0.039% on VSS (*estimate*) | `make signoff` |
-| Power | (report) | 146.4 mW on the workload at tt, of it 80.6 mW in the macros (*estimate*) | `make signoff` |
-| Equivalence and RTL check | pass | pass (rtl: 31 of 34,056 compare points checked on random cycles only, 0 differences in 64 runs of 20,000 cycles) | `make signoff` |
+| Power | (report) | 145.5 mW on the workload at tt, of it 80.6 mW in the macros (*estimate*) | `make signoff` |
+| Equivalence and RTL check | pass | pass (rtl: 34 of 34,056 compare points checked on random cycles only, 0 differences in 64 runs of 20,000 cycles) | `make signoff` |
 | Clock-domain crossings, structure | pass | pass (822 crossings) | `make signoff` |
 | Sustained throughput | 5.0 core cycles per bin set | 5.00 | bench `+test=workload` |
 | Bench against the reference model | every run passes | 17 of 17 items pass; gate-level bench 24 of 24 on the final netlist | `make signoff` |
@@ -83,20 +93,20 @@ sets for IR analysis) and the IR drop.
 | Mutants | 85%, and 70% in control | 27 of 30 (90%), control 19 of 20 (95%) | `make signoff` |
 | IHP reference: same RTL on SG13G2 | synthesizes, bench passes | lock, design, size, bench (17 of 17) and coverage pass (76,866 cells) | `signoff run signoff/correlator_ihp.toml` in `make signoff` |
 | IHP and sky130 netlists give equal spectra | bit-identical | 1,072 of 1,072 workload words equal (final sky130 netlist against the IHP synthesis) | `make project-checks` |
-| Placed standard cells | about 38,000 | 48,817 (44,812 logic, 1,254 ties, 2,751 antenna diodes), taps and fill not counted; 35,533 synthesized | `make project-checks` |
-| Outline | 1.5:1, 46% utilization | 3,064.08 x 2,042.72 um, 46.38% routed | `make project-checks` |
+| Placed standard cells | about 38,000 | 48,061 (44,267 logic, 1,254 ties, 2,540 antenna diodes), taps and fill not counted; 35,533 synthesized | `make project-checks` |
+| Outline | 1.5:1, 46% utilization | 3,064.08 x 2,042.72 um, 46.27% routed | `make project-checks` |
 | Keep-out | lower-right square, a quarter of the height | 510.68 um, no cells, rows, grid shapes or signal shapes below met4 | `make project-checks` |
 | Pin sides, macro orientation and spacing, signal layers | as specified | all met (closest macro 50.00 um from the core edge) | `make project-checks` |
 | Scan | eight chains, balanced within one flip-flop | 8 chains of 1,410 and 1,411 (11,284 flip-flops), every chain returns its pattern on the final netlist | `make project-checks` |
 | Four-state reset | no control output unknown after each reset | 44 of 44 | `make project-checks` |
-| Hand-off views | built and checked | GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, RTL lists, IHP netlist; every view check passes (abstract; 248 port arcs of each model within tolerance, 5 not compared; each SPEF annotates every driver with a load among 52,015 nets) | `make handoff handoff-check` |
+| Hand-off views | built and checked | GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode, RTL lists, IHP netlist; every view check passes (abstract; 248 port arcs of each model within tolerance, 5 not compared; each SPEF annotates every driver with a load among 51,470 nets) | `make handoff handoff-check` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the eighth full run's block: SIGNOFF PASS at `correlator`,
+Release 1.2 is the ninth full run's block: SIGNOFF PASS at `correlator`,
 the project checks passing, and the hand-off views built and checked from
-its final database (manifest: the commit that records this run's row in
-`runs/signoff.csv`, whose flow is that of `8daa276`). `signoff run
+its final database (manifest: commit `235b906`, which records this run's row
+in `runs/signoff.csv`; its flow is that of `a5636bf`). `signoff run
 signoff/correlator.toml --release` on that build, which admits nothing open
 and compares the figures with the row in `runs/signoff.csv`, gave **SIGNOFF
 PASS at correlator** (30 checks passed, the record check among them with 16
@@ -109,7 +119,7 @@ reference's own checks (lock, design, size, bench and coverage) run and
 pass, and the project's spectra check compares its netlist with the final
 sky130 netlist.
 
-Release 1.1 holds:
+Release 1.2 holds:
 
 - the sky130 GDS and the LEF abstract, with the keep-out left open on met1 to
   met3 for the chip's process monitor and met5 obstructed only on the grid's
@@ -122,8 +132,9 @@ Release 1.1 holds:
   shared RTL's file list for each kit, and the IHP reference netlist;
 - a manifest of the views with the commit and build they came from.
 
-`make signoff` builds and signs off the block from a clean checkout (about
-four to five hours on 8 threads), `make handoff` then builds the views into
+`make signoff` builds and signs off the block from a clean checkout (158
+minutes on 8 threads in the ninth run; four to five hours on the slower host
+of earlier runs), `make handoff` then builds the views into
 `build/correlator/handoff/` from the final database, and `make handoff-check`
 checks each one: the GDS holds every cell's layout, the abstract reads back
 with the database's 150 pins, sides and layers, the SPEF annotates every
@@ -131,24 +142,43 @@ loaded net, and the models' port arcs stay within 50 ps or 5% of flat
 extracted timing. `make test-handoff` shows each check failing on a bad
 view. The integration notes are in `doc/integration.rst`.
 
-Release 1.0, the sixth full run's layout of the RTL of `11d2867` (SIGNOFF
-PASS and a release run at `8e6b0ec`, `runs/signoff_sixth.rst`), lacks the
-three digitizer-reset mends and the SRAM address chains, and is superseded.
+Release 1.1, the eighth full run's layout of the same RTL (SIGNOFF PASS and
+a release run at `8daa276`, its stages run at several commits,
+`runs/signoff_eighth.rst`), is superseded by release 1.2, and its row in
+`runs/signoff.csv` is replaced by the ninth run's. Release 1.0, the sixth
+full run's layout of the RTL of `11d2867` (SIGNOFF PASS and a release run at
+`8e6b0ec`, `runs/signoff_sixth.rst`), lacks the three digitizer-reset mends
+and the SRAM address chains, and is superseded.
 
 ## Open
 
-- No clean rebuild of one commit has yet passed sign-off. The eighth run
-  (`runs/signoff_eighth.rst`) reached SIGNOFF PASS with its later stages run
-  at later commits: its ECO, antenna stage and slew stage each stopped once,
-  and a first sign-off failed on three items, each on a cause that the flow
-  now handles. The seventh full run (clean
-  checkout of `79e59eb`, `runs/signoff_seventh.rst`) stopped in its ECO on a
-  detoured clk_dig root net. Two clean syntheses of one commit give netlists
-  700 to 1,000 lines apart (ABC's pin order), so rebuilds place and route
-  differently.
+- The ninth run is one `make signoff` on an empty build folder, but its
+  checkout moved from `61aeac7` to `a5636bf` before the slew stage; the
+  earlier stages' inputs are the same at both. A second clean rebuild on
+  the same host (`4c0cd36`, the flow of `a5636bf`), with a layout of its
+  own, failed sign-off on clk_core port registers at ss in func: 0.642 ns
+  off the mean against 0.5 ns, after the slew stage had put a clock buffer
+  in front of a clock gate at 202.6 ps at tt. With `a7e11f1` the stage,
+  run again on that rebuild's antenna-stage database, left the gate alone,
+  and sign-off's clocks, slack, electrical and parasitics checks passed
+  (0.443 ns; hold +0.007 ns at ff); its full sign-off was not run. No clean
+  rebuild of `a7e11f1` has run yet.
+- Clean rebuilds of `61aeac7` on other hosts stopped in the slew stage with
+  clock-gate pins of the cross multiplier at up to 175.7 ps at tt after its
+  single round. From `a7e11f1` the stage holds only register clock pins to
+  148 ps, as sign-off counts them; their layouts were not available here,
+  so those rebuilds were not rerun. The stage's rounds and clock buffers
+  acted on the ninth run's layout (one round, five host-bridge pins at 151.8
+  to 153.5 ps), on the second rebuild and on a trial of its 125 ps variant
+  (33 pins, two rounds, clock-gate pins still listed there). Its resizing of
+  a slow clock driver has not yet acted on a real database. A rebuild that
+  still has a pin over after three rounds stops with the pins named.
+- Synthesis does not repeat: two clean syntheses of one commit give
+  netlists 500 to 1,000 lines apart (ABC's pin order), so rebuilds place and
+  route differently and each meets its own cases.
 - The macro Liberty gives its 0.04 ns transition limit only to the SRAM
   address and mask pins. The chip select, clock and data pins are held to
-  the block's 0.75 ns and read up to 0.72 ns at ss at the eighth run's
+  the block's 0.75 ns and read up to 0.72 ns at ss at the ninth run's
   placement, far beyond the 0.04 ns input slews that the Liberty's tables
   cover, so every timing figure through those pins is extrapolated.
 - The bench cannot see at its ports when a frame starts. The part that
@@ -156,14 +186,24 @@ three digitizer-reset mends and the SRAM address chains, and is superseded.
   over 3 to 10 samples into hop 43 and accepts either outcome that the
   specification allows; frame 41 had started in 4 of the 8 phases with the
   bench's seed.
-- Thin margins in the eighth run: the clock-pin slew at tt has 3 ps left
-  (146.85 of 150 ps; the slew stage repairs a leaf only above 148 ps, since
-  a clock buffer moves its registers by about 0.1 ns), the worst SRAM
-  address pin 0.6 ps (0.0394 of 0.04 ns at ss), and hold at ff 51 ps. All
-  pass; a rebuild can move them either way.
+- The ECO can hang a clock gate's CLK pin on an upper tree net far from
+  it: the second rebuild's twiddle gate sat 888 um from its net's driver,
+  at 202.6 ps at tt (0.31 ns at ss), since the ECO's 300 um reach only
+  weighs its choice. Sign-off holds such a pin to the 0.75 ns limit only.
+- Thin margins in the ninth run: hold at ff has 13 ps left (the scan input
+  of `u_window/u_window_multiplier/partial_high_b[12]`), the worst SRAM
+  address pin 0.8 ps (0.0392 of 0.04 ns at ss), and the clock-pin slew at tt
+  12.9 ps (137.14 of 150 ps; the slew stage repairs a pin only above 148 ps,
+  since a clock buffer moves its registers by about 0.1 ns). All pass; a
+  rebuild can move them either way.
+- The flow times hold for the last time in the ECO, before antenna repair
+  and the slew stage route nets again. On the ninth run's worst endpoint the
+  ECO's timing read +0.057 ns at ff and sign-off +0.013 ns, and the second
+  rebuild's sign-off read +0.008 ns; neither later stage checks hold.
 - The slew stage routes only the changed nets again. On the sixth run that
-  converged (4 repeaters; 40, 9 and 7 violations in the router's passes, then 0), and on the
-  eighth (16 cells; 202, 36, 36, then 0); on the clean
+  converged (4 repeaters; 40, 9 and 7 violations in the router's passes, then 0), on the
+  eighth (16 cells; 202, 36, 36, then 0) and on the ninth (5 cells; 63, 5,
+  3, then 0); on the clean
   rebuild of `9c5baf4` an incremental route of 27 ECO cells kept 204 shorts,
   which is why the ECO routes the whole block anew. The stage stops on any
   router violation.
@@ -177,14 +217,18 @@ three digitizer-reset mends and the SRAM address chains, and is superseded.
   named net from the guides kept in the database, which can be older than
   the net: in the eighth run the antenna stage's second try left
   `fanout_net_1_6` open with no router violation. The slew stage now finds
-  such a net in its extraction and routes it anew from new global routes;
-  the antenna stage itself does not check for opens.
+  such a net in its extraction and routes it anew from new global routes
+  (in the ninth run the antenna stage's second try routed
+  `u_cross_multiplier/g_lane[0].u_product/stage1_rows[2][14]` anew, and the
+  slew stage found no open net); the antenna stage itself does not check for
+  opens.
 - Every figure through the SRAM macros is an estimate, since their Liberty is
   typical only, and so are the macros' power and the IR drop.
 - The DRC check notes that it checked no density and did not look inside the
   SRAM macros (the kit's layouts).
 - Global routing left overflow only in the gcell rows of the SRAM top edges
-  in the sixth and seventh runs (71 and 88 gcells), and none in the eighth.
+  in the sixth and seventh runs (71 and 88 gcells), and none in the eighth
+  and ninth.
   The flow allows it there and nowhere else, and detailed routing ends with
   no violations.
 - Mutant survivors on the current RTL: four that no port stimulus reaches
@@ -236,8 +280,8 @@ kits in `$PDK_ROOT` with OpenROAD-flow-scripts' platform files in
 | `make early` | `signoff run --early` on the placed database |
 
 `.ci/run` runs the simulations and the flow through placement side by side
-(`make -j3`). A local run of it on a clean checkout of `8daa276`, beside a
-flow run on 8 threads, took 10.5 minutes.
+(`make -j3`). A local run of it with an empty HOME on a clean checkout of
+`235b906`, beside a flow run on 8 threads, took 7.9 minutes.
 
 ## Repository
 
