@@ -243,3 +243,12 @@ column.
      - DRC, LVS and antennas pass
      - 708,309
      - signoff_ninth.rst
+   * - clean checkout of 4c0cd36 (second rebuild, flow of a5636bf, its own synthesis), slew stage then rerun at a7e11f1
+     - sign-off: SIGNOFF FAIL on clk_core port registers (0.642 ns against 0.5) after the slew stage buffered a clock gate; after the rerun, clocks, slack, electrical and parasitics pass (0.443 ns), the rest not run
+     - +0.568
+     - 0
+     - +0.008 (ff; +0.007 after the rerun)
+     - 0 on every layer
+     - DRC, LVS and antennas pass in the first sign-off; not run after the rerun
+     - 708,691
+     - signoff_ninth.rst
