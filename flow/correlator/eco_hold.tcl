@@ -466,6 +466,10 @@ proc tree_nets {clock {slew_limit ""}} {
   return $candidates
 }
 
+# The candidate net nearest the need whose driver lies within port_tap_reach of the pin, or "" where
+# none does. The latency of a net is read at its driver, so a pin hung farther away comes later by
+# its wire: in a clean rebuild of f082cf4 a twiddle clock gate hung 764 um from a clkbuf_8 that read
+# 0.102 ns earlier came 0.144 ns later, and its port register went from +0.482 to +0.626 ns.
 proc nearest_net {candidates x y target} {
   global port_tap_offset_weight port_tap_reach
   set best ""
@@ -473,10 +477,8 @@ proc nearest_net {candidates x y target} {
   foreach {net latency} $candidates {
     lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
     set distance [microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    if {$distance > $port_tap_reach} continue
     set score [expr {$distance + abs($latency - $target) * $port_tap_offset_weight}]
-    if {$distance > $port_tap_reach} {
-      set score [expr {$score + 1e6}]
-    }
     if {$score < $best_score} {
       set best $net
       set best_score $score
