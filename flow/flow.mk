@@ -16,8 +16,13 @@ FINAL_VIEWS := $(foreach view,odb gds def lef v sdc,$(BUILD_DIR)/6_final.$(view)
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 FLOW_ENV := BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=$(FLOW_THREADS)
-# Yosys's ABC hangs with a long TMPDIR
-YOSYS := TMPDIR=/tmp yosys -c
+# Synthesis runs in an environment of its own, since its netlist follows parts of the environment
+# that it never names: two runs that differed only in HOME, or only in LANG, gave different
+# netlists. Only these variables reach it. Two checkouts in other folders, one run from an empty
+# environment, still gave netlists apart with this. Yosys's ABC hangs with a long TMPDIR.
+YOSYS_DIR := $(patsubst %/,%,$(dir $(shell command -v yosys)))
+SYNTH_ENV = env -i PATH=$(YOSYS_DIR):/usr/bin:/bin HOME=/ TMPDIR=/tmp PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+YOSYS := yosys -c
 
 .PHONY: synth synth-ihp synth-fft32 floorplan place cts route final congestion check-floorplan \
         test-check-floorplan clock-report signoff
@@ -33,19 +38,19 @@ final: $(FINAL_VIEWS)
 
 $(BUILD_DIR)/1_synth.v: synth/correlator.tcl $(SKY130_RTL_FILES)
 	mkdir -p $(BUILD_DIR)/logs
-	KIT=sky130 RTL_FILES="$(SKY130_RTL_FILES)" FFT_POINTS=$(FFT_POINTS) SYNTH_PERIOD_PS=12500 \
+	$(SYNTH_ENV) KIT=sky130 RTL_FILES="$(SKY130_RTL_FILES)" FFT_POINTS=$(FFT_POINTS) SYNTH_PERIOD_PS=12500 \
 	  SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(BUILD_DIR)/reports/synth \
 	  $(YOSYS) synth/correlator.tcl > $(BUILD_DIR)/logs/1_synth.log 2>&1
 
 $(BUILD_DIR)/fft32/1_synth.v: synth/correlator.tcl $(SKY130_RTL_FILES)
 	mkdir -p $(BUILD_DIR)/logs
-	KIT=sky130 RTL_FILES="$(SKY130_RTL_FILES)" FFT_POINTS=32 SYNTH_PERIOD_PS=12500 \
+	$(SYNTH_ENV) KIT=sky130 RTL_FILES="$(SKY130_RTL_FILES)" FFT_POINTS=32 SYNTH_PERIOD_PS=12500 \
 	  SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(BUILD_DIR)/fft32/reports \
 	  $(YOSYS) synth/correlator.tcl > $(BUILD_DIR)/logs/1_synth_fft32.log 2>&1
 
 build/$(BLOCK)_ihp/1_synth.v: synth/correlator.tcl $(IHP_RTL_FILES)
 	mkdir -p build/$(BLOCK)_ihp/logs
-	KIT=ihp RTL_FILES="$(IHP_RTL_FILES)" FFT_POINTS=$(FFT_POINTS) SYNTH_PERIOD_PS=12500 \
+	$(SYNTH_ENV) KIT=ihp RTL_FILES="$(IHP_RTL_FILES)" FFT_POINTS=$(FFT_POINTS) SYNTH_PERIOD_PS=12500 \
 	  SYNTH_OUTPUT=$@ SYNTH_REPORTS=build/$(BLOCK)_ihp/reports/synth \
 	  $(YOSYS) synth/correlator.tcl > build/$(BLOCK)_ihp/logs/1_synth.log 2>&1
 

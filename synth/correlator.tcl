@@ -43,15 +43,23 @@ foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
 set liberty_args {}
 foreach lib [list $cell_lib {*}$macro_libs] { lappend liberty_args -liberty $lib }
 
-# Cells and macros as black boxes
-read_liberty -overwrite -setattr liberty_cell -lib $cell_lib {*}$macro_libs
-
-# Design
+# Design, with the cells and macros as black boxes, elaborated by a Yosys process of its own and
+# read back here from its RTLIL. Elaborated in this process, two syntheses of one commit in one
+# shell gave different netlists; read from RTLIL, they repeat there. The netlist still follows the
+# environment and the checkout (see flow/flow.mk), and later passes break ties by it.
 set slang_args [list -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $top]
 if {[info exists ::env(FFT_POINTS)] && $::env(FFT_POINTS) ne ""} {
   lappend slang_args -G FFT_POINTS=$::env(FFT_POINTS)
 }
-read_slang {*}$slang_args {*}$::env(RTL_FILES)
+set elaborated [file rootname $output]_elaborated.il
+set elaboration [list \
+  "read_liberty -overwrite -setattr liberty_cell -lib $cell_lib [join $macro_libs]" \
+  "read_slang [join $slang_args] [join $::env(RTL_FILES)]" \
+  "hierarchy -check -top $top" \
+  "write_rtlil $elaborated"]
+file delete $elaborated
+exec yosys -q -l $reports/elaborate.log -p [join $elaboration "; "] >@ stdout 2>@ stderr
+read_rtlil $elaborated
 hierarchy -check -top $top
 
 # Coarse synthesis, every module kept so that lanes keep their own registers
