@@ -880,6 +880,12 @@ for {set round 1} {[eco_round_wanted $round $misses $slews $worst]} {incr round}
       # register tree's first net and a delay net for antenna nets from 0.5 ns put clk_core port
       # registers 1.514 ns off the mean in shift and left hold at -0.140 ns at ff.
       dict set slew_nets $net 1
+    } elseif {[$net getSigType] eq "CLOCK" && [[[$net getFirstOutput] getInst] getName] in $clock_muxes} {
+      # A clock mux's output net runs to its clock's tree roots, and a repeater there moves every
+      # register of that clock alike. In the clean rebuild of c84d1f4 the clk_fab mux (a mux2_2)
+      # read 0.782 ns at ss at the clk_fab root buffer 305 um from it, which the ECO left as it was
+      # through three rounds before it stopped.
+      dict set slew_nets $net 1
     }
   }
   set resizes {}
