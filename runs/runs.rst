@@ -252,3 +252,30 @@ column.
      - DRC, LVS and antennas pass in the first sign-off; not run after the rerun
      - 708,691
      - signoff_ninth.rst
+   * - clean checkout of f082cf4 (rebuild A), ECO rerun at e03fde7
+     - ECO: four clk_core port registers over 0.5 ns (+0.626 ns); after the rerun none (+0.481 ns); antenna stage stopped (DRT-1231, then DRT-0206)
+     - +0.101 (global route)
+     - 0
+     - +0.100 (global route)
+     - 0 on every layer
+     - not run
+     - not recorded
+     - rebuilds_c84d1f4.rst
+   * - clean checkout of f082cf4 (rebuild B), 6 threads
+     - ECO, stopped: nine clk_core port registers up to +1.517 ns before it, five after its first round
+     - +0.003 (global route)
+     - 0
+     - +0.100 (global route)
+     - 0 on every layer
+     - not run
+     - not recorded
+     - rebuilds_c84d1f4.rst
+   * - clean checkout of c84d1f4 (rebuild C), ECO rerun at 42835a6
+     - ECO failed: clk_fab mux output 0.782 ns at ss; in the rerun the net took a clock buffer
+     - +0.077 (global route)
+     - 0
+     - +0.100 (global route)
+     - 0 on every layer
+     - 0 router violations after detailed route
+     - not recorded
+     - rebuilds_c84d1f4.rst

@@ -56,12 +56,25 @@ up to 175.7 ps at tt after its single round. Release 1.2's slew stage ran at
 `a7e11f1` makes the same repairs on that database (read from the stage's
 lists, not run).
 
-Synthesis does not repeat: two clean syntheses of one commit on one host gave
-netlists 504 lines apart, and every rebuild then places and routes its own
-layout (placement setup +0.509 ns in the ninth run, +0.642 ns in a second
-rebuild on the same host, +0.590 ns in the eighth run). From one netlist the
-stages repeat with the thread count pinned: two placements of the ninth run's
-floorplan wrote the same database. The RTL last changed at commit `d2ac0b2`. The outline is fixed in
+**The flow at the head of main is not signed off.** Three clean rebuilds
+after release 1.2 (`runs/rebuilds_c84d1f4.rst`) reached no sign-off.
+Rebuild A met a clock gate that the ECO hung 764 um away (answered by
+`e03fde7`) and then a stop in the antenna stage's router (DRT-1231, then
+DRT-0206); B a clk_core tree 1.4 ns slower than the others; C, of
+`c84d1f4`, the clk_fab mux output net at 0.782 ns at ss, which the ECO did
+not repair (answered by `42835a6`, tested through that ECO's first round). Rebuilds of the release's own commit can fail in the
+same ways, so release 1.2 stands for its own views only.
+
+Synthesis did not repeat: two clean syntheses of one commit on one host gave
+netlists 504 and 2,344 diff lines apart, and every rebuild then places and
+routes its own layout (placement setup +0.509 ns in the ninth run, +0.642 ns
+in a second rebuild on the same host, +0.590 ns in the eighth run). From
+`c84d1f4` the design is elaborated in a Yosys process of its own and
+synthesis runs under a fixed environment; four syntheses in one shell then
+gave one netlist, but two checkouts in other folders, one run from an empty
+environment, still gave two. From one netlist the stages repeat with the
+thread count pinned: two placements of the ninth run's floorplan wrote the
+same database. The RTL last changed at commit `d2ac0b2`. The outline is fixed in
 the flow's settings and in the locked limits: die 3,064.08 x 2,042.72 um
 (6.259 mm2), core 3,043.82 x 2,020.96 um (6.151 mm2).
 
@@ -161,8 +174,8 @@ and the SRAM address chains, and is superseded.
   in front of a clock gate at 202.6 ps at tt. With `a7e11f1` the stage,
   run again on that rebuild's antenna-stage database, left the gate alone,
   and sign-off's clocks, slack, electrical and parasitics checks passed
-  (0.443 ns; hold +0.007 ns at ff); its full sign-off was not run. No clean
-  rebuild of `a7e11f1` has run yet.
+  (0.443 ns; hold +0.007 ns at ff); its full sign-off was not run. Three
+  later clean rebuilds reached no sign-off (`runs/rebuilds_c84d1f4.rst`).
 - Clean rebuilds of `61aeac7` on other hosts stopped in the slew stage with
   clock-gate pins of the cross multiplier at up to 175.7 ps at tt after its
   single round. From `a7e11f1` the stage holds only register clock pins to
@@ -173,9 +186,18 @@ and the SRAM address chains, and is superseded.
   (33 pins, two rounds, clock-gate pins still listed there). Its resizing of
   a slow clock driver has not yet acted on a real database. A rebuild that
   still has a pin over after three rounds stops with the pins named.
-- Synthesis does not repeat: two clean syntheses of one commit give
-  netlists 500 to 1,000 lines apart (ABC's pin order), so rebuilds place and
-  route differently and each meets its own cases.
+- Synthesis does not repeat across checkouts: from `c84d1f4` it repeats in
+  one shell (four runs), but two checkouts in other folders, one of them
+  run from an empty environment, still gave two netlists, so rebuilds on
+  other hosts place and route differently and each meets its own cases.
+  The first difference seen was which of two equal wires kept its name
+  after `opt_clean`; what that choice depends on was not traced.
+- Rebuild A of `runs/rebuilds_c84d1f4.rst`: the antenna stage stopped at a
+  RESET_B pin without an access point (DRT-1231) and, routing its 25-pin
+  net anew, at the router's connectivity check (DRT-0206). Not answered.
+- Rebuild B: the tree stage put gated clk_core registers at 6.05 ns at ss
+  (4.66 to 4.68 ns in the other rebuilds) and left nine port registers up
+  to 1.52 ns late, beyond what the ECO moves. The cause was not found.
 - The macro Liberty gives its 0.04 ns transition limit only to the SRAM
   address and mask pins. The chip select, clock and data pins are held to
   the block's 0.75 ns and read up to 0.72 ns at ss at the ninth run's
@@ -186,10 +208,12 @@ and the SRAM address chains, and is superseded.
   over 3 to 10 samples into hop 43 and accepts either outcome that the
   specification allows; frame 41 had started in 4 of the 8 phases with the
   bench's seed.
-- The ECO can hang a clock gate's CLK pin on an upper tree net far from
-  it: the second rebuild's twiddle gate sat 888 um from its net's driver,
-  at 202.6 ps at tt (0.31 ns at ss), since the ECO's 300 um reach only
-  weighs its choice. Sign-off holds such a pin to the 0.75 ns limit only.
+- Up to `f082cf4` the ECO could hang a clock gate's CLK pin on a tree net
+  far from it, since its 300 um reach only weighed the choice: in the
+  second rebuild a twiddle gate sat 888 um from its net's driver (202.6 ps
+  at tt), and in rebuild A of `runs/rebuilds_c84d1f4.rst` one 764 um away
+  put four port registers over 0.5 ns. From `e03fde7` a candidate beyond
+  the reach is skipped; this has run on rebuild A's routes only.
 - Thin margins in the ninth run: hold at ff has 13 ps left (the scan input
   of `u_window/u_window_multiplier/partial_high_b[12]`), the worst SRAM
   address pin 0.8 ps (0.0392 of 0.04 ns at ss), and the clock-pin slew at tt
