@@ -62,7 +62,9 @@ Rebuild A met a clock gate that the ECO hung 764 um away (answered by
 `e03fde7`) and then a stop in the antenna stage's router (DRT-1231, then
 DRT-0206); B a clk_core tree 1.4 ns slower than the others; C, of
 `c84d1f4`, the clk_fab mux output net at 0.782 ns at ss, which the ECO did
-not repair (answered by `42835a6`, tested through that ECO's first round). Rebuilds of the release's own commit can fail in the
+not repair (answered by `42835a6`: the ECO, run again at that commit on
+C's routes, ended with the net repaired and every limit it checks met; the
+stages after it had not ended when this was written). Rebuilds of the release's own commit can fail in the
 same ways, so release 1.2 stands for its own views only.
 
 Synthesis did not repeat: two clean syntheses of one commit on one host gave
