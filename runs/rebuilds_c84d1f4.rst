@@ -99,9 +99,10 @@ after, and the clk_core ones in shift and capture +1.219 and +1.226 ns
 (limit 1.5). Hold at ff stood at +0.016 ns (``u_host_bridge/config_delays[12]``)
 after that round, for the ECO's next round to repair.
 
-The ECO ended after its second round (95 cell changes in the two rounds), with
-setup +0.719 ns at ss in func, hold +0.332, +0.123 and +0.064 ns at ss, tt
-and ff in func (+0.064 ns at ff in shift and capture), no pin over the 0.75 ns
+The ECO ended after its second round (42 cells added in the two rounds: 29
+buf_8 repeaters, 12 hold delay cells and the clkbuf_16), with setup
++0.719 ns at ss in func, hold +0.332, +0.123 and +0.064 ns at ss, tt and ff
+in func (+0.064 ns at ff in shift and capture), no pin over the 0.75 ns
 limit at ss (92 over the ECO's own threshold of 0.65 ns, the worst 0.690 ns),
 and every port register within its limit: clk_core +0.334 ns in func and
 +1.218 ns in shift and capture, clk_fab -0.100 ns. The same ``make
